@@ -8,3 +8,6 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) \
 
 # One-off scripts on a saved layout, read as DEF
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init
+
+# Repair on the detailed routes with the router's own extraction loop
+PNR_ROUTE_REPAIR = $(FLOW_ROOT)/tools/route_eco.tcl

@@ -105,32 +105,59 @@ reset-x: $(CELL_MODELS) $(RESET_X_NETLIST)
 
 .PHONY: reset-x
 
+# Netlist runs for switching activity: a file list and the top modules, then
+# a SAIF of one scope from a time in ps to the end of the run
+SIM_NETLIST = poppy sim --threads 1 -nospecify --timescale 1ns/1ps -f $(1) $(addprefix --top ,$(2))
+SIM_SAIF = --activity $(1) --activity-scope $(subst /,.,$(2)) --activity-from $(3)
+
 # Memory BIST through the TAP on a netlist, under 50,000 core cycles
+# The TAP instructions and the BIST sequence come from the test description.
+TEST_DESCRIPTION ?= $(CURDIR)/build/views/tre_slice_test.json
 BIST_TAP_NETLIST ?= $(SYNTH_DIR)/tre_slice.v
 BIST_TAP_MODELS ?= rtl/models/fakeram_256x64.v rtl/models/fakeram_256x128.v
-bist-tap: $(CELL_MODELS) $(BIST_TAP_NETLIST)
-	@mkdir -p build/bist_tap
-	$(PINNED) poppy sim --threads 1 -nospecify --top bist_tap_tb --timescale 1ns/1ps \
+BIST_TAP_DIR ?= build/bist_tap
+bist-tap: $(CELL_MODELS) $(BIST_TAP_NETLIST) $(TEST_DESCRIPTION)
+	@mkdir -p $(BIST_TAP_DIR)
+	python3 scripts/test_description_svh.py tap $(TEST_DESCRIPTION) $(BIST_TAP_DIR)/bist_tap.svh
+	$(PINNED) poppy sim --threads 1 -nospecify --top bist_tap_tb --timescale 1ns/1ps -I $(BIST_TAP_DIR) \
 		$(addprefix -v ,$(CELL_MODELS)) $(BIST_TAP_MODELS) \
-		$(BIST_TAP_NETLIST) tests/netlist/bist_tap_tb.sv > build/bist_tap/run.log 2>&1; \
-		status=$$?; tail -3 build/bist_tap/run.log; \
-		[ $$status -eq 0 ] && grep -q '^BIST TAP PASS' build/bist_tap/run.log
+		$(BIST_TAP_NETLIST) tests/netlist/bist_tap_tb.sv > $(BIST_TAP_DIR)/run.log 2>&1; \
+		status=$$?; tail -3 $(BIST_TAP_DIR)/run.log; \
+		[ $$status -eq 0 ] && grep -q '^BIST TAP PASS' $(BIST_TAP_DIR)/run.log
 
 .PHONY: bist-tap
 
-# Scan shift through every chain of a stitched netlist
-SCAN_NETLIST ?= build/flow/results/asap7/tre_slice/base/3_place.v
-SCAN_CHAINS ?= build/flow/scan_chains.json
-scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
-	@mkdir -p build/scan_shift
-	python3 scripts/scan_chains_svh.py $(SCAN_CHAINS) build/scan_shift/scan_chains.svh
-	$(PINNED) poppy sim --threads 1 -nospecify --top scan_shift_tb --timescale 1ns/1ps -I build/scan_shift \
+# Scan shift through every chain of a stitched netlist, chains from the
+# test description
+SCAN_NETLIST ?= build/flow/results/asap7/tre_slice/base/6_final.v
+SCAN_SHIFT_DIR ?= build/scan_shift
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(TEST_DESCRIPTION)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	python3 scripts/test_description_svh.py shift $(TEST_DESCRIPTION) $(SCAN_SHIFT_DIR)/scan_chains.svh
+	$(PINNED) poppy sim --threads 1 -nospecify --top scan_shift_tb --timescale 1ns/1ps -I $(SCAN_SHIFT_DIR) \
 		$(addprefix -v ,$(CELL_MODELS)) rtl/models/fakeram_256x64.v rtl/models/fakeram_256x128.v \
-		tests/netlist/physical_cells.v $(SCAN_NETLIST) tests/netlist/scan_shift_tb.sv > build/scan_shift/run.log 2>&1; \
-		status=$$?; tail -4 build/scan_shift/run.log; \
-		[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' build/scan_shift/run.log
+		tests/netlist/physical_cells.v $(SCAN_NETLIST) tests/netlist/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/run.log 2>&1; \
+		status=$$?; tail -4 $(SCAN_SHIFT_DIR)/run.log; \
+		[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/run.log
 
-.PHONY: scan-shift
+# Scan capture through the logic in front of and behind every macro. The
+# macro models read unknown, so any capture that reaches the read data
+# instead of the test-mode bypass unloads an unknown.
+SCAN_CAPTURE_DIR ?= build/scan_capture
+SCAN_CAPTURE_PATTERNS ?= 4
+SCAN_CAPTURE_HOLD ?=
+scan-capture: $(CELL_MODELS) $(SCAN_NETLIST) $(TEST_DESCRIPTION)
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	python3 scripts/test_description_svh.py capture $(TEST_DESCRIPTION) $(SCAN_CAPTURE_DIR)/scan_capture.svh \
+		--patterns $(SCAN_CAPTURE_PATTERNS) $(addprefix --hold ,$(SCAN_CAPTURE_HOLD))
+	$(PINNED) poppy sim --threads 1 -nospecify --top scan_capture_tb --timescale 1ns/1ps -I $(SCAN_CAPTURE_DIR) \
+		$(addprefix -v ,$(CELL_MODELS)) tests/netlist/fakeram_unknown.v \
+		tests/netlist/physical_cells.v $(SCAN_NETLIST) tests/netlist/scan_capture_tb.sv > $(SCAN_CAPTURE_DIR)/run.log 2>&1; \
+		status=$$?; grep -E '^SCAN CAPTURE (MISMATCH|UNKNOWN)' $(SCAN_CAPTURE_DIR)/run.log | head -10; \
+		tail -3 $(SCAN_CAPTURE_DIR)/run.log; \
+		[ $$status -eq 0 ] && grep -q '^SCAN CAPTURE PASS' $(SCAN_CAPTURE_DIR)/run.log
+
+.PHONY: scan-shift scan-capture
 
 # The installed tools that the checks need
 tools-present:
