@@ -72,7 +72,10 @@ module tre_sram_256x64 (
     reg  fail;
     wire mismatch;
 
-    assign mismatch = bist_ebit ? ~&macro_rdata : |macro_rdata;
+    // The compare reads through the test-mode bypass, so that in scan
+    // capture the fail bit takes the observed write data and never the
+    // macro's unknown output
+    assign mismatch = bist_ebit ? ~&rdata : |rdata;
 
     always @(posedge clk) begin
         if (rst || bist_clear) begin
