@@ -9,6 +9,8 @@ include flow/flow.mk
 include flow/views.mk
 include model/murphi.mk
 -include scripts/ir.mk
+include scripts/hold_parasitics.mk
+include scripts/hold.mk
 include tb/tb.mk
 
 .PHONY: help test ci model-check bench-signoff early floorplan-check place-checks signoff own-checks
@@ -65,9 +67,12 @@ ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 own-checks: flow-final
 	@failed=""; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(ROUTED_NETLIST) || failed="$$failed reset-x"; \
-	$(MAKE) --no-print-directory bist-tap BIST_TAP_NETLIST=$(ROUTED_NETLIST) || failed="$$failed bist-tap"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(FLOW_ROUTED_CHAINS) \
+	$(MAKE) --no-print-directory bist-tap BIST_TAP_NETLIST=$(ROUTED_NETLIST) TEST_DESCRIPTION=$(VIEW_DIR)/tre_slice_test.json \
+		|| failed="$$failed bist-tap"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) TEST_DESCRIPTION=$(VIEW_DIR)/tre_slice_test.json \
 		|| failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(ROUTED_NETLIST) TEST_DESCRIPTION=$(VIEW_DIR)/tre_slice_test.json \
+		|| failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory ir IR_DEF=$(FLOW_FINAL_DEF) || failed="$$failed ir"; \
 	tclsh scripts/slvt_share.tcl $(ROUTED_NETLIST) || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed floorplan"; \

@@ -4,8 +4,7 @@
 
 module bist_tap_tb;
 
-  localparam int MACROS = 10;
-  localparam int CYCLE_LIMIT = 50000;
+  `include "bist_tap.svh"
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -53,14 +52,14 @@ module bist_tap_tb;
       tap_step(1'b0, 1'b0, unused);
   endtask
 
-  task automatic shift_ir(input logic [3:0] code);
+  task automatic shift_ir(input logic [IR_LENGTH-1:0] code);
     logic unused;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < 4; i++)
-      tap_step(i == 3, code[i], unused);
+    for (int i = 0; i < IR_LENGTH; i++)
+      tap_step(i == IR_LENGTH - 1, code[i], unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
   endtask
@@ -82,6 +81,7 @@ module bist_tap_tb;
 
   logic [15:0] status;
   logic [15:0] unused_word;
+  int          start_cycle;
 
   initial begin
     // resets with both clocks running
@@ -92,25 +92,30 @@ module bist_tap_tb;
     tap_idle(2);
     wait (in_ready === 1'b1);
 
-    // start: MBIST_CTRL = 01
-    shift_ir(4'b1000);
-    shift_dr(2, 16'h0001, unused_word);
+    // start
+    shift_ir(START_IR);
+    shift_dr(START_DR_LENGTH, START_DR, unused_word);
+    start_cycle = core_cycles;
 
-    // poll MBIST_STATUS until done
-    shift_ir(4'b1001);
+    // poll the status until done
+    shift_ir(STATUS_IR);
     status = '0;
-    while (status[0] !== 1'b1 && core_cycles < CYCLE_LIMIT) begin
-      tap_idle(8);
-      shift_dr(16, 16'h0000, status);
+    while (status[DONE_BIT] !== 1'b1 && core_cycles < CYCLE_LIMIT) begin
+      tap_idle(POLL_IDLE_TCK);
+      shift_dr(STATUS_DR_LENGTH, 16'h0000, status);
     end
 
-    $display("BIST status %b after %0d core cycles", status, core_cycles);
-    if (status[0] !== 1'b1)
+    $display("BIST status %b after %0d core cycles, %0d from the start", status, core_cycles,
+             core_cycles - start_cycle);
+    if (status[DONE_BIT] !== 1'b1)
       $fatal(1, "BIST TAP FAIL: no done within %0d core cycles", CYCLE_LIMIT);
-    if (status[1] !== 1'b1 || status[2 +: MACROS] !== '0)
-      $fatal(1, "BIST TAP FAIL: status %b", status);
+    for (int macro = 0; macro < MACROS; macro++)
+      if (status[FAIL_BIT[macro]] !== 1'b0)
+        $display("BIST TAP FAIL: %s reads fail on status bit %0d", FAIL_MACRO[macro], FAIL_BIT[macro]);
+    if (status !== PASS_STATUS)
+      $fatal(1, "BIST TAP FAIL: status %b, expected %b", status, PASS_STATUS);
     wait (in_ready === 1'b1);
-    $display("BIST TAP PASS %0d core cycles", core_cycles);
+    $display("BIST TAP PASS %0d core cycles, %0d macros", core_cycles, MACROS);
     $finish;
   end
 

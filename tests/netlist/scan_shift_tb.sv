@@ -47,14 +47,14 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       @(negedge shift_clock);
 
-      // scan_out holds the bit that entered CHAIN_DELAY edges ago
+      // scan_out holds the bit that entered CHAIN_LENGTH edges ago
       for (int chain = 0; chain < 16; chain++) begin
-        if (cycle >= CHAIN_DELAY[chain]) begin
-          if (scan_out[chain] !== (applied[cycle - CHAIN_DELAY[chain]][chain] ^ CHAIN_INVERT[chain])) begin
+        if (cycle >= CHAIN_LENGTH[chain]) begin
+          if (scan_out[chain] !== (applied[cycle - CHAIN_LENGTH[chain]][chain] ^ CHAIN_INVERT[chain])) begin
             if (errors < 20)
               $display("SCAN SHIFT FAIL chain %0d cycle %0d: scan_out %b, expected %b",
                        chain, cycle, scan_out[chain],
-                       applied[cycle - CHAIN_DELAY[chain]][chain] ^ CHAIN_INVERT[chain]);
+                       applied[cycle - CHAIN_LENGTH[chain]][chain] ^ CHAIN_INVERT[chain]);
             errors++;
           end
           compared[chain]++;
@@ -74,7 +74,7 @@ module scan_shift_tb;
         errors++;
       end
     if (errors == 0)
-      $display("SCAN SHIFT PASS 16 chains, %0d to %0d cells", CHAIN_DELAY.min()[0], CHAIN_DELAY.max()[0]);
+      $display("SCAN SHIFT PASS 16 chains, %0d to %0d cells", CHAIN_LENGTH.min()[0], CHAIN_LENGTH.max()[0]);
     else
       $fatal(1, "SCAN SHIFT FAIL: %0d mismatches", errors);
     $finish;
