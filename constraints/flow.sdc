@@ -30,3 +30,17 @@ if {![file exists [file join $constraints_dir tre_slice.sdc]]} {
     set constraints_dir [file join [file dirname $::env(DESIGN_CONFIG)] .. constraints]
 }
 source [file join $constraints_dir tre_slice.sdc]
+
+# Test-mode port budgets
+# Shift and capture time the data ports against scan_clk at the tester's
+# half period. Its mean arrival differs from that of clk, so the ports get
+# those budgets too, and repair sees their hold against either clock.
+set test_budget [expr {[get_property [get_clocks scan_clk] period] / 2}]
+port_budget scan_clk $test_budget {in_valid in_data[*] out_ready free_ready} \
+    {in_ready out_valid out_data[*] free_valid free_data[*]} -add_delay
+
+# In shift and capture the tester holds rst_n and trst_n inactive, and
+# sign-off holds them so by case analysis, so no reset path is timed against
+# scan_clk. Their test-mode bypass to the output ports would otherwise count
+# against the tester's strobe.
+set_false_path -from [get_ports {rst_n trst_n}] -to [get_clocks scan_clk]

@@ -25,15 +25,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
-proc port_budget {clock budget inputs outputs} {
+proc port_budget {clock budget inputs outputs {flags {}}} {
     set outside [at_mean_arrival $clock]
     if {[llength $inputs]} {
-        set_input_delay {*}$outside -max $budget [get_ports $inputs]
-        set_input_delay {*}$outside -min 0 [get_ports $inputs]
+        set_input_delay {*}$outside {*}$flags -max $budget [get_ports $inputs]
+        set_input_delay {*}$outside {*}$flags -min 0 [get_ports $inputs]
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$outside -max $budget [get_ports $outputs]
-        set_output_delay {*}$outside -min 0 [get_ports $outputs]
+        set_output_delay {*}$outside {*}$flags -max $budget [get_ports $outputs]
+        set_output_delay {*}$outside {*}$flags -min 0 [get_ports $outputs]
     }
 }
 

@@ -80,6 +80,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS    = -max_skew 40
+# Chains are regrouped by clock leaf in stretches of this many cells
+export SCAN_REGROUP_STRETCH = 32
 
 # Repair after the tree runs in our own hook, behind the constraints read
 # again, so that port budgets count from the built tree
@@ -88,7 +90,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export TIMING_SDC_FILE        = $(SDC_FILE)
 
 # Repair margins, in the libraries' ps
-# Hold is repaired to 20 ps at the fast corner. Routing takes up to 6 ps of
-# it, and the test modes time the data inputs against scan_clk, whose mean
-# arrival the flow's constraints don't see.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps on estimated wires, at the clock tree and at
+# global routing. On the route_05 layout the global-route estimate read hold
+# up to 9.5 ps better than sign-off's extraction at 99.9% of the ends within
+# 40 ps (19 ps at the worst end), and the flow's own extraction up to 5.2 ps
+# better at every end (runs/hold_02.rst). The routed repair then mends the
+# ends that extraction finds under 6 ps.
+export HOLD_SLACK_MARGIN    = 10
+export ROUTED_HOLD_MARGIN   = 6
+export ROUTED_REPAIR_ROUNDS = 3

@@ -114,6 +114,8 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_regroup.tcl]
+
 # Port budgets count from the built tree, so the constraints are read again.
 # Delays set against the ideal clocks go first, since those with a reference
 # pin would stand beside them.

@@ -14,7 +14,7 @@ FLOW_IMAGE    = $(FLOW_WORK)/tre_slice_placed.png
 FLOW_FIGURES  = $(FLOW_WORK)/place_figures.txt
 # Scripts of the clock tree and later stages restart the flow from there
 FLOW_LATE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,cts_prepare.tcl scan_enable.tcl cts_finish.tcl \
-  routed.tcl image.tcl)
+  scan_regroup.tcl routed.tcl image.tcl)
 FLOW_SCRIPTS  = $(filter-out $(FLOW_LATE_SCRIPTS),$(wildcard $(FLOW_ROOT)/flow/*.tcl)) \
   $(FLOW_ROOT)/flow/config.mk
 
@@ -81,7 +81,7 @@ flow-place: $(FLOW_PLACED) $(FLOW_FIGURES)
 
 # Clock tree, then timing repair against the built tree
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(addprefix $(FLOW_ROOT)/flow/,cts_prepare.tcl \
-  scan_enable.tcl cts_finish.tcl)
+  scan_enable.tcl cts_finish.tcl scan_regroup.tcl)
 	$(FLOW_MAKE) do-cts
 
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
@@ -92,8 +92,13 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The routed repair runs between detailed routing and the fill cells, and
+# must reach its last line, since the flow's run step keeps no exit status
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR)
+	$(FLOW_MAKE) do-5_2_route
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PNR_ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_route_repair
+	grep -q '^Routed repair written' $(FLOW_LOGS)/5_2_route_repair.log
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final DEF, netlist and parasitics, then the GDS merged by KLayout
 FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.def
