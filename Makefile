@@ -21,6 +21,8 @@ help:
 	@echo "make flow-place  floorplan, scan and global placement into build/flow"
 	@echo "make equiv       placed netlist against the RTL"
 	@echo "make model       Murphi models (outside CI)"
+	@echo "make views       hand-off views into build/views"
+	@echo "make views-check LEF pins and timing models against the routed layout"
 	@echo "make signoff     the whole sign-off run"
 
 # Reference model and its generated cases
@@ -76,6 +78,9 @@ own-checks: flow-final
 	$(MAKE) --no-print-directory ir IR_DEF=$(FLOW_FINAL_DEF) || failed="$$failed ir"; \
 	tclsh scripts/slvt_share.tcl $(ROUTED_NETLIST) || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \
+	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
+	$(MAKE) --no-print-directory hold-parasitics || failed="$$failed hold-parasitics"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 

@@ -1,54 +1,341 @@
 tre_slice integration notes
 ===========================
 
-The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page lists what chip integration needs beyond *tre_slice interface*.
+The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Every figure on it comes from the routed layout of run route_05 and names the corner at which it was measured.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the routed layout. None of them is committed, since each is rebuilt from the repository.
+``make views`` writes the hand-off views into ``build/views`` from the routed layout, and ``make views-check`` holds the LEF and the timing models against that layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 36 64
 
    * - file
      - contents
    * - ``tre_slice.gds``
      - the layout, cells merged
    * - ``tre_slice.lef``
-     - abstract with pins, obstructions on M1 to M7 and the M8 and M9 supply straps
+     - abstract with the pins and an obstruction of the whole die on M1 to M9
    * - ``tre_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at SS, TT and FF, each written in a session of its own and without the port drivers
-   * - ``tre_slice_slow.spef`` and the others
+     - timing models at SS, TT and FF for the functional mode
+   * - ``tre_slice_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics for each corner
    * - ``tre_slice.v``
      - the routed netlist, with the scan chains stitched
-   * - ``tre_slice.sdc``
-     - the functional constraints as the timer read them
+   * - ``tre_slice_func.sdc``, ``_bist.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the constraints of each mode as the timer read them on the routed block, with the port budgets' reference registers resolved
    * - ``tre_slice_test.json``
      - the test description: chains, their cells in shift order, lockups and inversion, and the TAP instructions
 
-Pins and clocks
+Each corner is written in a session of its own, so that no arc of one corner's model can take its figures from another corner. The models are written from the functional constraints without the port drivers, because a driver on ``clk`` would be counted into every arc. Their setup and hold arcs carry the block's own on-chip variation (5% on cells and wires, 10% on the macros), since the top does not derate a constraint. The clock-to-output arcs are plain delays, which the top derates with its own factors. An output pin's capacitance in the model is the block's own wire from the output buffer to the pin (up to 15.5 fF, on ``out_data[39]``), which the top adds to its load.
+
+The kit's extraction rules describe one corner only, so the three SPEF files come from the same extraction and are equal. Every one of the 69,437 nets has the same total capacitance in all three, and the summed resistance differs on three nets by less than 0.005%, where the extraction numbered their internal nodes in another order. The corners differ in the cell libraries alone. The SRAM macros have a typical view only, which every corner uses, so their figures at SS and FF are estimates.
+
+The views' SPEF comes from the router's extraction, which is not the one that sign-off runs. On the route_05 layout it gives 8% more capacitance in total than sign-off's extraction in run full4 (16% more on the median net) and about a third more resistance on the median net, so the models and the figures below are somewhat pessimistic against sign-off's timing. On that layout ``make views-check`` found every figure of the three models within 1.13 ps (SS), 0.84 ps (TT) and 0.39 ps (FF) of the block's own timing from the same SPEF.
+
+The mode constraints are the ones that sign-off reads, drivers included. ``shift`` and ``capture`` hold both resets high by case analysis and time ``tck`` at 100 MHz with ``scan_clk``.
+
+Clock insertion delay
+---------------------
+
+``clk`` enters at the centre of the north edge and reaches the test clock mux in the middle of the strip, where the core tree starts. ``scan_clk`` enters on the west edge and travels to the same mux, and ``tck`` drives the TAP column at the west end. The arrivals below are those of the rising edge, midway between early and late, at the clock pins of the 12,314 registers on the core tree, the 37 registers on ``tck`` and the ten SRAM macros. They count from an ideal edge at the slice's pin, since the constraints are read without the port drivers, and come from ``make views-figures`` on the route_05 layout, with ``clk`` and ``tck`` timed in the functional mode and ``scan_clk`` in shift, one session for each corner and mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - corner
+     - clock
+     - registers: min, mean, max (ps)
+     - macros: min, mean, max (ps)
+   * - SS
+     - ``clk``
+     - 314.1, 326.6, 344.3
+     - 324.9, 332.8, 344.0
+   * - SS
+     - ``scan_clk``
+     - 416.9, 429.4, 447.1
+     - 427.7, 435.6, 446.8
+   * - SS
+     - ``tck``
+     - 54.7, 57.7, 58.4
+     - none on this clock
+   * - TT
+     - ``clk``
+     - 221.2, 234.4, 251.5
+     - 230.9, 240.9, 251.5
+   * - TT
+     - ``scan_clk``
+     - 298.7, 311.9, 329.0
+     - 308.4, 318.4, 329.0
+   * - TT
+     - ``tck``
+     - 38.7, 41.3, 42.0
+     - none on this clock
+   * - FF
+     - ``clk``
+     - 169.5, 182.5, 199.8
+     - 178.4, 189.4, 199.8
+   * - FF
+     - ``scan_clk``
+     - 232.1, 245.1, 262.3
+     - 241.0, 251.9, 262.3
+   * - FF
+     - ``tck``
+     - 29.7, 32.0, 32.8
+     - none on this clock
+
+The top must balance its own flops that talk to the slice against the mean register arrival of ``clk``, so that the parser, core and buffer manager flops see their edge 327 ps (SS), 234 ps (TT) or 183 ps (FF) after the edge at the slice's ``clk`` pin. Any difference comes straight off the port budgets below, or adds to them. Every copy of the slice has the same latency, so the eight copies balance among themselves. The timing models give the top's timer the same latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``tck``, with the block's derates applied (304 to 371 ps for ``clk`` at SS). ``scan_clk`` and ``tck`` come from one tester source in test, and the lockup latch on chain 0 covers the difference between their latencies, so the top only has to bring both to the slice's pins in phase. The macros are clocked by buffers of their own beside their bank slices and arrive within the spread of the registers.
+
+Port budgets
+------------
+
+The specification's port budgets count from the mean clock arrival at the slice's registers, the means in the table above. The constraints express each budget as an input or output delay against the register whose arrival lies nearest that mean. An input budget of 500 ps therefore means that the parser's data must reach the slice's pin at most 500 ps after the clock edge as it arrives at that register. An output budget of 560 ps means that the slice delivers its data 1,250 - 560 = 690 ps after that arrival, and the core has the remaining 560 ps to its own capture. The minimum delay is 0 in every case, so the slice holds any data that changes at its pin no earlier than that arrival.
+
+With one corner loaded the nearest register differs from corner to corner. The mode constraints in the views are written at SS, where it is ``g_bank[0].u_bank.g_slot[1].word[114]$_DFF_P_/CLK`` for ``clk`` and ``scan_clk`` and ``u_tap.dr_shift[1]$_DFFE_PP_/CLK`` for ``tck``. Those constraints also place a BUFx2 driver on every input, clocks included, so the origin that sign-off uses lies later than the table's mean by that driver's delay, 33 ps for ``clk`` at SS on the route_05 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 16 38
+
+   * - ports
+     - clock
+     - budget
+     - counts from
+   * - ``in_valid``, ``in_data``, ``in_ready``
+     - ``clk``
+     - 500 ps
+     - mean arrival of ``clk``
+   * - ``out_ready``, ``out_valid``, ``out_data``
+     - ``clk``
+     - 560 ps
+     - mean arrival of ``clk``
+   * - ``free_ready``, ``free_valid``, ``free_data``
+     - ``clk``
+     - 680 ps
+     - mean arrival of ``clk``
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - half period
+     - mean arrival of ``tck``, rising edge
+   * - ``tdo``
+     - ``tck``
+     - half period
+     - mean arrival of ``tck``, falling edge
+   * - ``scan_in[1]`` to ``scan_in[15]``, ``scan_en``, ``scan_out``
+     - ``scan_clk``
+     - 5 ns
+     - mean arrival of ``scan_clk``
+   * - ``scan_in[0]``
+     - ``tck``
+     - 5 ns
+     - mean arrival of ``tck``, since chain 0 opens with the TAP
+   * - ``rst_n``, ``trst_n``
+     - none
+     - 1,250 ps
+     - the pin, clock latency ignored
+
+In shift and capture the functional ports are timed against ``scan_clk`` at half its period, as a tester drives and strobes them.
+
+Pins and layers
 ---------------
 
-The parser interface, ``clk`` and ``rst_n`` sit on the north edge over the spine, egress and free notices on the south edge over the spine, and every test port on the west edge. Pins are on M4 and M5. ``clk`` enters at the centre of the north edge and reaches the test clock mux at the centre of the strip, where the tree starts, with about 450 ps of insertion delay at SS. The top must balance its own flops against that latency, or retime the ports. The port budgets (500, 560 and 680 ps) count from the mean clock arrival at the slice's port registers.
+Signal pins are 24 by 84 nm, at the die edge. The supply pins are the M9 straps, which the bumps feed.
 
-``tck`` runs at 50 MHz in service and at 100 MHz with ``scan_clk`` in test, from one tester source. ``tck`` and ``clk`` are asynchronous and meet only in two-flop synchronizers.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 46 32
+
+   * - edge
+     - layer
+     - ports
+     - span
+   * - north
+     - M5
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_data``, ``in_ready`` (100 pins)
+     - x from 141.3 to 264.8 um, over the spine
+   * - south
+     - M5
+     - ``out_valid``, ``out_data``, ``out_ready``, ``free_valid``, ``free_data``, ``free_ready`` (164 pins)
+     - x from 144.3 to 261.7 um, over the spine
+   * - west
+     - M4
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (40 pins)
+     - y from 5.5 to 89.6 um
+   * - whole die
+     - M9
+     - ``VDD`` and ``VSS`` straps, 1.6 um wide, running the full height, each net every 6.4 um (``VDD`` from x = 5.28 um, ``VSS`` from x = 2.08 um)
+     -
+
+The abstract obstructs M1 to M9 over the whole die, so the top routes no signal across the slice.
+
+Bumps and IR drop
+-----------------
+
+VDD and VSS come down from bumps at a 50 um pitch, alternating in both directions, each on a 16 um pad. Over the slice that is a grid of eight columns and two rows, with bump centres at x = 25, 75, ... 375 um and y = 25 and 75 um, VDD where the column and row numbers, counted from 0 at the south-west bump, add up to an even number. Each pad covers at least two M9 straps of its own net, and the M8 and M9 straps carry the current down to the block's own grid on M1, M2 and M5 to M7.
+
+The specification's IR limit is 3% per rail at 1.25 times the larger of the reordering storm and BIST on all macros, with each 256x128 macro counted at 4 mW and each 256x64 at 2 mW. In run ir_01 the block's own check found a worst static drop of 1.01% on VDD at 1.25 times the storm (79.2 mW), a third of the limit, and sign-off on the route_05 layout (run full3) read 0.48%. The chip's own grid and bumps add their drop to the block's, so the top may spend about 2% of the supply, the limit less the block's worse figure, from its supply to the bump.
 
 Resets
 ------
 
-``rst_n`` and ``trst_n`` are asynchronous and each passes a reset synchronizer. The TAP needs a running ``tck`` while ``trst_n`` is low (see *tre_slice interface*, Resets). In test mode both resets pass straight through, and the tester holds them inactive in shift and capture.
+``rst_n`` and ``trst_n`` are asynchronous and each passes a reset synchronizer, so either can be asserted alone at any time. Every functional flop has a synchronous reset, so the reset's own clock must run while it is low.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-VDD and VSS come down from bumps on a 50 um grid, interleaved, on M9 and M8 straps that fill each pad footprint. The block's own grid runs M1, M2 and M5 to M9. The specification's IR limit is 3% per rail at 1.25 times the larger of the reordering storm and BIST on all macros, with each 256x128 macro counted at 4 mW and each 256x64 at 2 mW. The chip's own drop adds to the block's, so the chip's share of the limit is what the block leaves.
+   * - reset
+     - what it does alone
+   * - ``rst_n``
+     - resets the core domain: the pipeline, the queues, the occupancy map, the counters, the configuration registers, and the BIST controller and its status. ``in_ready``, ``out_valid`` and ``free_valid`` fall at once, so no port transfers from the first edge after ``rst_n`` falls. After release a 256-cycle sweep closes every flow, and ``in_ready`` rises one cycle after it. The TAP keeps its state.
+   * - ``trst_n``
+     - resets the TAP only, which reaches Test-Logic-Reset at the first ``tck`` edge while ``trst_n`` is low and stays there for two ``tck`` edges after it rises. ``tck`` must run meanwhile. A BIST run in progress is aborted, which clears the occupancy map and the queues and runs the sweep before ``in_ready`` rises again, but keeps the counters, the configuration and the BIST status. With no run in progress the core is untouched.
+
+In test mode both resets pass straight through their synchronizers, and the tester holds them inactive in shift and capture.
+
+Test access
+-----------
+
+In service ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held low, as *tre_slice interface* states, and the TAP ports stay live, since memory BIST is run through them. How the tester drives the west-edge ports is described under Production test below and in ``tre_slice_test.json``.
 
 Production test
 ---------------
 
-Shift runs with ``test_mode`` and ``scan_en`` high, capture with ``scan_en`` low, both at 100 MHz on ``scan_clk`` and ``tck`` together. There are 16 chains, ``scan_in[n]`` to ``scan_out[n]``, each of 770 or 771 cells. Chain 0 starts with the TAP's 33 cells and passes into the core domain through one lockup latch. The scan cells' output is inverted, so a chain inverts the data when its cell count is odd, as ``tre_slice_test.json`` states for each chain. The reset synchronizers' four flops are not on the chains.
+The slice is tested by full scan and by memory BIST through the TAP. Both are described for the tester in ``tre_slice_test.json``, which ``make views`` writes from the chains as the routed layout wires them. The netlist simulations of scan shift, scan capture and BIST read their chains and TAP instructions from this file, so what is handed over is what they proved.
 
-Memory BIST runs through the TAP with the instructions of *tre_slice interface*, TAP and memory BIST. A run covers all ten macros and takes about 4,000 core cycles from the start to ``done``. Starting a run in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
+Scan
+~~~~
+
+In scan test ``scan_clk`` replaces ``clk`` at the test clock mux, and ``tck`` keeps clocking the TAP, whose flops open chain 0. The tester gives ``scan_clk`` and ``tck`` from one source, in phase, so that chain 0 sees one rising edge in both domains for every shift. The mux is a plain AND-OR, so ``test_mode`` must change only while ``clk`` and ``scan_clk`` are held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 44
+
+   * - step
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``trst_n``
+     - clocks
+   * - enter
+     - 0 to 1
+     - 1
+     - 1
+     - 1
+     - ``clk`` and ``scan_clk`` held low while ``test_mode`` rises
+   * - shift
+     - 1
+     - 1
+     - 1
+     - 1
+     - 771 pulses of ``scan_clk`` and ``tck`` together, 10 ns period
+   * - capture
+     - 1
+     - 0
+     - 1
+     - 1
+     - one pulse of ``scan_clk`` and ``tck`` together
+   * - unload
+     - 1
+     - 1
+     - 1
+     - 1
+     - as shift, loading the next pattern at the same time
+
+``scan_en``, ``scan_in``, ``tms`` and ``tdi`` change on the falling edge of the shift clock and are sampled on the rising edge. The simulations hold ``tms`` high and ``tdi`` low. In test mode both resets pass straight through their synchronizers, and the tester holds them inactive in shift and capture. The reset synchronizers' four flops are the only flops outside the chains.
+
+The test description of the route_05 layout, which the ``scan-shift`` and ``scan-capture`` runs read, gives these chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - cells
+     - data out against in
+     - notes
+   * - 0
+     - 771
+     - inverted
+     - 33 TAP cells on ``tck``, then the lockup latch ``scan_lockup_0_33``, then core cells
+   * - 1 to 14
+     - 771 each
+     - inverted
+     -
+   * - 15
+     - 770
+     - not inverted
+     -
+
+Every scan cell is an SDFHx1, whose only output is inverted, and repair has put inverters on some scan paths as well, so the polarity is given cell by cell. Each chain lists its cells in shift order from ``scan_in[n]``, with these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - field
+     - meaning
+   * - ``name``
+     - instance name in the routed netlist
+   * - ``clock``
+     - ``core`` (``clk`` or ``scan_clk`` through the mux) or ``tck``
+   * - ``load_inverted``
+     - the cell holds the complement of the bit applied at ``scan_in``
+   * - ``unload_inverted``
+     - ``scan_out`` shows the complement of the bit that the cell holds
+
+A cell's held bit is the value that the logic sees as that register, so a tester loads register value v into a cell by applying v, inverted when ``load_inverted`` is true. After a load of 771 shifts, cell k of a chain holds the bit applied before shift 770 - k. The lockup latch passes data within the cycle and takes no shift of its own.
+
+In capture the macros do not take part. Each wrapper's observe flops capture the macro's enable, write enable, address and write data pins, and the read data are replaced by the write-data observe flops, so the logic in front of and behind every macro is tested from the chains. The capture run loads four patterns that set up the queue-drain, probe, sweep and BIST paths to the macro pins, checks all 1,124 observe flops against the registers that drive their pins, and reads every other cell back for unknowns while the macro models read unknown.
+
+The BIST fail flop of each wrapper is an exception. The BIST compare reads the macro directly, so the fail flop captures an unknown when a pattern loads ``u_mbist.check_reg`` with 1 and the fail bit and ``u_mbist.clear_reg`` with 0. Until the compare is changed, patterns must load ``u_mbist.check_reg`` with 0 or mask the ten fail flops.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run is started and read through the TAP with the instructions of *tre_slice interface*, TAP and memory BIST, whose codes, register lengths and status bits the test description repeats. In service ``test_mode`` and ``scan_en`` are low and ``tck`` runs at 50 MHz beside ``clk`` at 800 MHz. Instruction and data bits are shifted LSB first. Counts below start and end in Run-Test/Idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - step
+     - TAP activity
+     - TCK cycles
+   * - reset
+     - ``trst_n`` and ``rst_n`` low for 4 TCK cycles with both clocks running, then ``tms`` high for 3 more edges and 2 idle cycles
+     - 9
+   * - wait
+     - until ``in_ready`` is high, after the 256-cycle sweep
+     -
+   * - select MBIST_CTRL
+     - TMS 1, 1, 0, 0, then TDI 0, 0, 0, 1 with TMS high on the last, then TMS 1, 0
+     - 10
+   * - start
+     - TMS 1, 0, 0, then TDI 1, 0 with TMS high on the last, then TMS 1, 0
+     - 7
+   * - select MBIST_STATUS
+     - as MBIST_CTRL, with TDI 1, 0, 0, 1
+     - 10
+   * - poll
+     - 8 idle cycles, then a 16-bit data scan, until bit 0 (done) reads 1
+     - 29 a poll
+   * - result
+     - pass when the status reads 0000000000000011, done and pass set and every fail bit clear
+     -
+
+In the ``bist-tap`` run on the route_05 netlist, done read 1 at 3,992 core cycles from the start of the simulation, 3,408 core cycles (4.3 us, about 213 TCK cycles) after the Update-DR that started the run. The exit criterion allows 50,000. A run covers all ten macros, and starting one in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The simulations do not cover the following, and no check of the project does:
+
+- a reset in capture. The runs hold ``rst_n`` and ``trst_n`` high throughout scan.
+- stuck-at or transition fault coverage. No installed tool generates patterns or grades faults, so the capture run proves the paths around the macros with four fixed patterns and not a coverage figure.
+- capture at speed. Capture runs on the 10 ns shift clock.
+- the BIST compare logic in capture, as described above. It is exercised only by the BIST run itself.
