@@ -106,14 +106,25 @@ module tre_egress (
         end
     end
 
+`ifndef SYNTHESIS
+    // Checks wait for the first reset, since a simulation may start from any state
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
             assert (!(push && !room));
             assert (!(staged && (count == 3'd4)));
             assert (full == ((count + {2'b00, staged}) >= 3'd4));
             assert (port_valid == (count != 3'd0));
         end
     end
+`endif
 
     // Head copy
     assign next_read = pop ? read_slot + 2'd1 : read_slot;

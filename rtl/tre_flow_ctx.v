@@ -185,11 +185,22 @@ module tre_flow_ctx (
             assign busy[macro] = entries >= 3'd3;
             assign macro_empty[macro] = !(|slot_valid);
 
+`ifndef SYNTHESIS
+            // Checks wait for the first reset, since a simulation may start from any state
+            reg reset_seen = 1'b0;
+
             always @(posedge clk) begin
-                if (!rst) begin
+                if (rst) begin
+                    reset_seen <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset_seen && !rst) begin
                     assert (!(push_here && (&slot_valid) && !(|slot_match)));
                 end
             end
+`endif
 
             // Macro port
             assign macro_ce = read[macro] || drain_now || sweeping;

@@ -234,14 +234,25 @@ module tre_probe #(
 
     assign queue_next = {1'b0, queue_count} + {4'd0, write_front} + {4'd0, write_back} - {4'd0, queue_pop};
 
+`ifndef SYNTHESIS
+    // Checks wait for the first reset, since a simulation may start from any state
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
             assert (!(job_push && job_full));
             assert (!((write_front || write_back) && (queue_count == 4'd8)));
             assert (queue_next <= 5'd8);
             assert (!(job_push && hit_commit));
         end
     end
+`endif
 
     // Head of the queue as a first pair
     wire [9:0]  head_flow;
@@ -576,9 +587,10 @@ module tre_probe #(
         end
     end
 
+`ifndef SYNTHESIS
     // An empty stage holds no flow, so its flag is not checked
     always @(posedge clk) begin
-        if (!rst) begin
+        if (reset_seen && !rst) begin
             if (p2_valid) begin
                 assert (p2_refresh == (commit_valid && (commit_flow == p2_flow)));
             end
@@ -588,6 +600,7 @@ module tre_probe #(
             assert (p3_pick_lo == p3_hit_lo);
         end
     end
+`endif
     assign hit_handle = handle;
     assign hit_word = {2'b00, flags, p3_flow, length - trim, expected, handle, trim, 2'b00, 16'h0000};
 

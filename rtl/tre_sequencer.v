@@ -577,11 +577,22 @@ module tre_sequencer #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Checks wait for the first reset, since a simulation may start from any state
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
             assert (!(s2_valid && (queue_count == 2'd3) && !decide_pop));
         end
     end
+`endif
 
     // Look-through flag of the head
     // Set when next cycle's commit broadcast is for the flow of next
@@ -599,11 +610,13 @@ module tre_sequencer #(
         end
     end
 
+`ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && (queue_count != 2'd0)) begin
+        if (reset_seen && !rst && (queue_count != 2'd0)) begin
             assert (head_refresh == entry_refresh[0]);
         end
     end
+`endif
 
     // Decide: the head operation
     wire        d_valid;

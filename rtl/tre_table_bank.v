@@ -196,11 +196,22 @@ module tre_table_bank #(
     assign queue_full = entries >= 3'd4;
     assign queue_empty = !(|slot_valid) && !set_here;
 
+`ifndef SYNTHESIS
+    // Checks wait for the first reset, since a simulation may start from any state
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!bank_rst) begin
+        if (bank_rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen && !bank_rst) begin
             assert (!(set_here && (&slot_valid) && !(|slot_match)));
         end
     end
+`endif
 
     // Macro port
     reg        pending_wait;
@@ -335,9 +346,10 @@ module tre_table_bank #(
     assign hit = read_occupied && key_match;
     assign hit_data = {row_word[93:88], row_word[87:56], row_word[55:42], row_word[41:10]};
 
+`ifndef SYNTHESIS
     // Both flags stand for the compares that they replace
     always @(posedge clk) begin
-        if (!bank_rst) begin
+        if (reset_seen && !bank_rst) begin
             if (read_lo || read_hi) begin
                 assert (probe_marked == (mark_here && (mark_row == read_row)));
             end
@@ -347,6 +359,7 @@ module tre_table_bank #(
             assert (read_queued[3] == (slot_valid[3] && (slot_row[31:24] == read_row)));
         end
     end
+`endif
 
     assign hit_lo = read_lo && hit;
     assign hit_hi = read_hi && hit;
