@@ -97,6 +97,8 @@ Queues and the bypass
 
 Writes to the flow context and to the table go through four-entry queues that drain when their macro is not being read, and every read searches its queue. The flow-context queue merges writes to one flow, and S1 holds ingress when the target macro's queue has three entries, so a write is never lost. The search job queue has eight entries. Decide accepts an operation that would push a job only while two slots are free, and probes never wait for a slot.
 
+The flow-context port bounds the rate of flows that share one macro. Every descriptor that changes a context costs its macro one read in S1 and one write when its commit drains, so one macro takes at best one descriptor every 2 cycles. A release out of the table writes its flow's context back too, without a read, and takes a port cycle of its own unless the queue can merge it into a queued write of the same flow. With every flow on one macro and 70% of the windows reordered (the ``stress`` run), those write-backs cost 0.034 cycles a descriptor, and the rate is 2.034 cycles a descriptor against the 2.0 of the requirements (run stress_01). Flows spread over the four macros meet it (1.626 in the ``workload`` run), since one macro's writes drain while S1 reads another. Closing the gap on one macro would mean dropping a release's write in favour of a later commit of the same flow, or holding commits longer in the queue, and both change the pipeline's ordering, so the bound stands and is listed as a known miss.
+
 Aging and eviction
 ~~~~~~~~~~~~~~~~~~
 
