@@ -11,3 +11,6 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init
 
 # Repair on the detailed routes with the router's own extraction loop
 PNR_ROUTE_REPAIR = $(FLOW_ROOT)/tools/route_eco.tcl
+
+# The router's messages that the project's scripts read
+PNR_MESSAGES = $(FLOW_ROOT)/tools/messages.tcl
