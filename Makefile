@@ -75,7 +75,8 @@ own-checks: flow-final
 		|| failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(ROUTED_NETLIST) TEST_DESCRIPTION=$(VIEW_DIR)/tre_slice_test.json \
 		|| failed="$$failed scan-capture"; \
-	$(MAKE) --no-print-directory ir IR_DEF=$(FLOW_FINAL_DEF) || failed="$$failed ir"; \
+	$(MAKE) --no-print-directory ir IR_DEF=$(FLOW_FINAL_DEF) IR_NETLIST=$(ROUTED_NETLIST) \
+		TEST_DESCRIPTION=$(VIEW_DIR)/tre_slice_test.json || failed="$$failed ir"; \
 	tclsh scripts/slvt_share.tcl $(ROUTED_NETLIST) || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \

@@ -31,8 +31,11 @@ add_pdn_connect -grid {core} -layers {M7 M8}
 add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114}
 
 # Denser M5 over the macros, down to their M4 supply pins
+# The flow-context macros stand in stacks 1.2 um apart, and a macro grid's
+# halo cuts the straps of its neighbour. A 2 um halo above and below left
+# the facing M4 pin stripes of each stack without vias, so it is 0.5 um there.
 define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -default \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0.5 2.0 0.5}
 add_pdn_stripe -grid {macros} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {1.0}
 add_pdn_connect -grid {macros} -layers {M4 M5}
 add_pdn_connect -grid {macros} -layers {M5 M6}
