@@ -29,17 +29,71 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - a netlist whose ``test_mode`` buffer has an undriven input
    * - BIST through the TAP
      - ``bist-tap``
-     - on a netlist, a BIST start through MBIST_CTRL reads back done and pass from MBIST_STATUS within 50,000 core cycles
-     - a flow-context macro model with one read bit stuck at 1 (status reads the four flow-context fail bits)
+     - on a netlist, the instruction codes, register lengths, start value and status layout are read from the test description, and a BIST start through MBIST_CTRL reads back done and pass, with every fail bit clear, from MBIST_STATUS within 50,000 core cycles
+     - a flow-context macro model with one read bit stuck at 1 (the four flow-context fail bits read 1), and a test description with the MBIST_STATUS code changed to 1010 (no done within 50,000 core cycles)
    * - scan shift
      - ``scan-shift``
-     - a pseudo-random pattern shifted through all 16 chains of a stitched netlist comes out of each after exactly its length, with the chain's inversion
-     - the first stitched netlist, whose chain 0 had a lockup latch ahead of a falling-edge cell
+     - a pseudo-random pattern shifted through all 16 chains of a stitched netlist comes out of each after exactly its length in the test description, with the chain's inversion
+     - the first stitched netlist, whose chain 0 had a lockup latch ahead of a falling-edge cell, and a test description with the inversion of chain 5 flipped (64 mismatches)
+   * - scan capture
+     - ``scan-capture``
+     - on a netlist with macro models that read unknown, four patterns loaded from the test description and captured once: every observe flop of every macro holds the value of the register that drives its pin, and no cell unloads an unknown
+     - a netlist with the read-data bypass of the six table banks cut by ``tests/netlist/cut_read_bypass.py`` (427 unknown bits against 5 on the intact netlist), and a netlist with one observe flop's D tied low (2 mismatches)
+   * - assertions from a random start
+     - ``tb-random-NAME``
+     - a testbench run from random register and memory contents passes, with every RTL assertion quiet until its clock domain has seen a reset and holding from then on
+     - a table bank whose write queue reports full only at five entries (``stress``: the overflow assertion of ``tre_table_bank`` fires at 11.6 us from three random starts)
    * - SLVT share
      - ``scripts/slvt_share.tcl``
      - at most 25% of the cells are SLVT
      - a netlist with a third of its cells turned SLVT (35.08%)
    * - static IR drop
      - ``ir``
-     - each rail drops at most 3% at 1.25 times the larger of the storm and BIST on every macro, with each 256x128 at 4 mW and each 256x64 at 2 mW, fed over every bump's pad footprint
-     - a DEF without the M8 and M9 straps (a feed point on no wire) and one feed point a rail (52.86%)
+     - each rail of the routed layout drops at most 3% at 1.25 times the storm and the BIST load, with each 256x128 at 4 mW and each 256x64 at 2 mW, fed over every bump's pad footprint. Cell activity comes from the routed netlist: the workload run's storm window and March C- of a BIST run through the TAP, both made by ``make ir``, and every signal net must have a figure. Every macro supply pin shape must meet a strap or via, or be listed with its reason in ``scripts/ir_unjoined.txt``
+     - a DEF without the M8 and M9 straps (a feed point on no wire), one feed point a rail (52.86%), a list without one of the ten unjoined pieces, and a storm SAIF without the probe unit's nets (10,019 nets without activity)
+   * - abstract LEF pins
+     - ``views-lef-check``
+     - every pin of ``tre_slice.lef`` has the name, layers and rectangles of the routed DEF's pin, signal and supply pins alike, and the macro size equals the die
+     - a LEF with ``in_data[5]`` moved by one M5 track (0.144 um), made by ``views-check-bad``, and a LEF with ``tdo`` renamed
+   * - timing models
+     - ``views-lib-check``
+     - at SS, TT and FF, every setup, hold and clock-to-output figure of the model lies within 3 ps of the routed block's own timing from the same SPEF, libraries and constraints without drivers, and neither has an arc that the other lacks. As in the model, setup and hold count the block's derates and clock-to-output does not, and the resets are timed as recovery checks. Setup and hold agree to 0.01 ps, and the output tables, which are linear between load points up to 80 fF apart, leave up to 1.1 ps at SS, so 3 ps passes a sound model while a wrong corner (200 ps) or a missing SPEF (361 ps) fails
+     - a slow model with the early ``out_valid`` clock-to-output arc 10 ps late, made by ``views-check-bad``, and the slow model that the views script wrote before it read its SPEF back (up to 361 ps off, on ``rst_n``)
+   * - hold buffers by cause
+     - ``hold-report``
+     - every hold buffer of the routed layout is classed by the path it mends (scan hop, chain port, functional D or macro input, data port), by clock leaf and by the mode whose hold binds, each mode timed in a session of its own on sign-off's FF parasitics
+     - a SPEF path that does not exist, a mode table without its end line, a table line with a field cut off, and a table whose first row names another buffer
+   * - wire models against sign-off's extraction
+     - ``hold-parasitics``
+     - the hold slack of every end within 40 ps under the placement estimate, the global-route estimate and the flow's extraction, each against sign-off's FF extraction, with the mean, 99th and 99.9th percentile and worst excess printed
+     - a sign-off SPEF that does not exist
+
+The netlist runs read the chains and the TAP instructions from the test description (``tre_slice_test.json``), through includes that ``scripts/test_description_svh.py`` writes for each testbench, so they prove the file that is handed over. The bad inputs of the last three rows are made from the routed netlist and the test description as follows, each then run with the target's ``SCAN_NETLIST``, ``TEST_DESCRIPTION`` or ``BIST_TAP_MODELS`` pointing at the copy.
+
+.. code-block:: sh
+
+   # read-data bypass of the table banks tied to its service value
+   python3 tests/netlist/cut_read_bypass.py build/flow/results/asap7/tre_slice/base/6_final.v bad_bypass.v
+
+   # observe flop of bank 2, address bit 5, with D tied low
+   sed '/g_bank\[2\]\.u_bank\.u_sram\.observe_addr\[5\]\$_DFF_P_/,/;$/ s/\.D([^)]*)/.D(1'\''b0)/' \
+       build/flow/results/asap7/tre_slice/base/6_final.v > bad_observe.v
+
+   # chain 5 with its inversion flipped, and MBIST_STATUS on an unused code
+   python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); c=d["chains"][5]; c["output_inverted"]=not c["output_inverted"]; json.dump(d,open(sys.argv[2],"w"))' \
+       build/views/tre_slice_test.json bad_chain.json
+   python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); [i.update(code="1010") for i in d["tap"]["instructions"] if i["name"]=="MBIST_STATUS"]; json.dump(d,open(sys.argv[2],"w"))' \
+       build/views/tre_slice_test.json bad_status.json
+
+   # flow-context model with read bit 5 stuck at 1
+   sed 's/rd_out <= mem\[addr_in\];/rd_out <= mem[addr_in] | 64'\''h20;/' rtl/models/fakeram_256x64.v > fakeram_256x64_stuck.v
+
+The cut script ties only the bypass cells whose select is a net of the ``test_mode`` buffer tree. In the flow-context wrappers synthesis merged the bypass into the read multiplexer of S2, so those four are not cut, and the run shows the failure on the six table banks.
+
+On the routed layout of run route_05 the capture run failed. Every observe flop held the value of its driving register (4,496 of 4,496 bits), but the BIST fail flop of a wrapper unloaded an unknown whenever the pattern loaded ``bist_check`` high and the fail bit and ``bist_clear`` low, because the BIST compare read the macro directly and not through the bypass (5 unknown bits in 4 patterns, 13 in 16, all of them fail flops). The compare now reads through the bypass, and on the next layout the run passes with no unknown bit.
+
+The bad table bank of the random-start row is made as below and replaces ``rtl/tre_table_bank.v`` in the testbench's file list (``build/tb/files.f``) before ``make tb-random-stress TB_RANDOM_SEED=1`` (and seeds 2 and 3).
+
+.. code-block:: sh
+
+   sed "s/entries >= 3'd4;/entries >= 3'd5;/" rtl/tre_table_bank.v > bad_bank.v
