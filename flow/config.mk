@@ -94,7 +94,7 @@ export TIMING_SDC_FILE        = $(SDC_FILE)
 # global routing. On the route_05 layout the global-route estimate read hold
 # up to 9.5 ps better than sign-off's extraction at 99.9% of the ends within
 # 40 ps (19 ps at the worst end), and the flow's own extraction up to 5.2 ps
-# better at every end (runs/hold_02.rst). The routed repair then mends the
+# better at every end (run hold_02). The routed repair then mends the
 # ends that extraction finds under 6 ps.
 export HOLD_SLACK_MARGIN    = 10
 export ROUTED_HOLD_MARGIN   = 6
