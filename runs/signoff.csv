@@ -7,16 +7,16 @@ tre_slice,bench_inorder_cycles_per_descriptor,1.001
 tre_slice,bench_storm_end_ns,6802
 tre_slice,bench_storm_start_ns,691
 tre_slice,bench_stress_cycles_per_descriptor,2.034
-tre_slice,cell_area_um2,9922.39
+tre_slice,cell_area_um2,9499.37
 tre_slice,core_area_um2,38882.7
 tre_slice,die_area_um2,40000
 tre_slice,excepted_endpoints,156
 tre_slice,exceptions,19
-tre_slice,hold_slack_ns,0.011503
+tre_slice,hold_slack_ns,0.007983
 tre_slice,max_delays_ns,1.25
 tre_slice,period_ns,1.25
-tre_slice,power_mw,70.3416
-tre_slice,setup_slack_ns,0.067314
-tre_slice,synth_cells,48948
+tre_slice,power_mw,70.1468
+tre_slice,setup_slack_ns,0.067784
+tre_slice,synth_cells,48118
 tre_slice,timed_endpoints,116378
-tre_slice,wire_length_um,942968
+tre_slice,wire_length_um,960117
