@@ -16,7 +16,7 @@ The plan was reviewed from the requirements and the plan alone, in three indepen
      - high
      - With a register on every macro input, a probe address leaving decide at edge 0 reached the macro at edge 2, and the next release came at edge 4, so a chain ran at 4 cycles a release against 3.
      - Macro pins are driven straight from the P1 registers through the BIST multiplexer. Observe flops tap the pin nets for test.
-     - ``reorder`` (chain of four or more, a release every 3 cycles), ``workload`` (``chain_cycles_per_release``), placed timing of P1 into the far bank's ``addr_in``
+     - ``reorder`` (chain of four or more, a release every 3 cycles), ``workload`` (``chain_cycles_per_release``), placed timing of P1 into the far bank's ``addr_in``, and the scan capture run on the routed netlist for the observe flops
    * - R2
      - high
      - A probe was stale on any commit for its flow. After a gap was filled, the flow's own segments parked every 2 cycles, each re-issued the probe in flight, and no probe returned.
@@ -90,7 +90,7 @@ The plan was reviewed from the requirements and the plan alone, in three indepen
 
 The P2 stage (macro read, match in the bank slice, about 180 um of OR bus) has well under 100 ps of slack at RVT in the estimates, so it is the first path read at placement. The outline, the pin counts per edge, the lockup hold margin, the scan hop and balance, the March C- length and the sequence wrap at every legal bank count were recomputed and hold.
 
-Every covering run above exists and passes on the frozen RTL, in both simulators and on the synthesized and routed netlists.
+Every covering run above exists and passes on the RTL of the release, in both simulators and on the synthesized and routed netlists. The only change to the logic since the freeze is the BIST compare, which now reads through the test-mode bypass after the scan capture run found unknowns in the fail flops (*tre_slice specification*, RTL freeze).
 
 Changes after the review
 ------------------------

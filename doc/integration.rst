@@ -1,7 +1,7 @@
 tre_slice integration notes
 ===========================
 
-The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Every figure on it comes from the routed layout of run route_05 and names the corner at which it was measured.
+The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Its figures come from the routed layout of run full6, the clean-checkout sign-off of the release, unless they name another run, and each names the corner at which it was measured.
 
 Views
 -----
@@ -33,14 +33,14 @@ Each corner is written in a session of its own, so that no arc of one corner's m
 
 The kit's extraction rules describe one corner only, so the three SPEF files come from the same extraction and are equal. Every one of the 69,437 nets has the same total capacitance in all three, and the summed resistance differs on three nets by less than 0.005%, where the extraction numbered their internal nodes in another order. The corners differ in the cell libraries alone. The SRAM macros have a typical view only, which every corner uses, so their figures at SS and FF are estimates.
 
-The views' SPEF comes from the router's extraction, which is not the one that sign-off runs. On the route_05 layout it gives 8% more capacitance in total than sign-off's extraction in run full4 (16% more on the median net) and about a third more resistance on the median net, so the models and the figures below are somewhat pessimistic against sign-off's timing. On that layout ``make views-check`` found every figure of the three models within 1.13 ps (SS), 0.84 ps (TT) and 0.39 ps (FF) of the block's own timing from the same SPEF.
+The views' SPEF comes from the router's extraction, which is not the one that sign-off runs. On the route_05 layout it gives 8% more capacitance in total than sign-off's extraction in run full4 (16% more on the median net) and about a third more resistance on the median net, so the models and the figures below are somewhat pessimistic against sign-off's timing. On the full6 layout ``make views-check`` found every figure of the three models within 1.19 ps (SS), 0.60 ps (TT) and 0.38 ps (FF) of the block's own timing from the same SPEF.
 
 The mode constraints are the ones that sign-off reads, drivers included. ``shift`` and ``capture`` hold both resets high by case analysis and time ``tck`` at 100 MHz with ``scan_clk``.
 
 Clock insertion delay
 ---------------------
 
-``clk`` enters at the centre of the north edge and reaches the test clock mux in the middle of the strip, where the core tree starts. ``scan_clk`` enters on the west edge and travels to the same mux, and ``tck`` drives the TAP column at the west end. The arrivals below are those of the rising edge, midway between early and late, at the clock pins of the 12,314 registers on the core tree, the 37 registers on ``tck`` and the ten SRAM macros. They count from an ideal edge at the slice's pin, since the constraints are read without the port drivers, and come from ``make views-figures`` on the route_05 layout, with ``clk`` and ``tck`` timed in the functional mode and ``scan_clk`` in shift, one session for each corner and mode.
+``clk`` enters at the centre of the north edge and reaches the test clock mux in the middle of the strip, where the core tree starts. ``scan_clk`` enters on the west edge and travels to the same mux, and ``tck`` drives the TAP column at the west end. The arrivals below are those of the rising edge, midway between early and late, at the clock pins of the 12,314 registers on the core tree, the 37 registers on ``tck`` and the ten SRAM macros. They count from an ideal edge at the slice's pin, since the constraints are read without the port drivers, and come from ``make views-figures`` on the full6 layout, with ``clk`` and ``tck`` timed in the functional mode and ``scan_clk`` in shift, one session for each corner and mode.
 
 .. list-table::
    :header-rows: 1
@@ -52,49 +52,49 @@ Clock insertion delay
      - macros: min, mean, max (ps)
    * - SS
      - ``clk``
-     - 314.1, 326.6, 344.3
-     - 324.9, 332.8, 344.0
+     - 289.3, 304.2, 321.5
+     - 296.3, 306.9, 314.8
    * - SS
      - ``scan_clk``
-     - 416.9, 429.4, 447.1
-     - 427.7, 435.6, 446.8
+     - 392.3, 407.2, 424.6
+     - 399.4, 409.9, 417.8
    * - SS
      - ``tck``
-     - 54.7, 57.7, 58.4
+     - 98.6, 105.5, 106.7
      - none on this clock
    * - TT
      - ``clk``
-     - 221.2, 234.4, 251.5
-     - 230.9, 240.9, 251.5
+     - 205.2, 217.4, 231.0
+     - 210.7, 219.7, 226.6
    * - TT
      - ``scan_clk``
-     - 298.7, 311.9, 329.0
-     - 308.4, 318.4, 329.0
+     - 283.1, 295.2, 308.9
+     - 288.5, 297.5, 304.4
    * - TT
      - ``tck``
-     - 38.7, 41.3, 42.0
+     - 71.3, 76.9, 78.3
      - none on this clock
    * - FF
      - ``clk``
-     - 169.5, 182.5, 199.8
-     - 178.4, 189.4, 199.8
+     - 156.5, 168.6, 180.1
+     - 161.3, 170.8, 178.1
    * - FF
      - ``scan_clk``
-     - 232.1, 245.1, 262.3
-     - 241.0, 251.9, 262.3
+     - 219.4, 231.5, 243.0
+     - 224.2, 233.7, 241.1
    * - FF
      - ``tck``
-     - 29.7, 32.0, 32.8
+     - 55.4, 60.5, 62.2
      - none on this clock
 
-The top must balance its own flops that talk to the slice against the mean register arrival of ``clk``, so that the parser, core and buffer manager flops see their edge 327 ps (SS), 234 ps (TT) or 183 ps (FF) after the edge at the slice's ``clk`` pin. Any difference comes straight off the port budgets below, or adds to them. Every copy of the slice has the same latency, so the eight copies balance among themselves. The timing models give the top's timer the same latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``tck``, with the block's derates applied (304 to 371 ps for ``clk`` at SS). ``scan_clk`` and ``tck`` come from one tester source in test, and the lockup latch on chain 0 covers the difference between their latencies, so the top only has to bring both to the slice's pins in phase. The macros are clocked by buffers of their own beside their bank slices and arrive within the spread of the registers.
+The top must balance its own flops that talk to the slice against the mean register arrival of ``clk``, so that the parser, core and buffer manager flops see their edge 304 ps (SS), 217 ps (TT) or 169 ps (FF) after the edge at the slice's ``clk`` pin. Any difference comes straight off the port budgets below, or adds to them. Every copy of the slice has the same latency, so the eight copies balance among themselves. The timing models give the top's timer the same latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``tck``, with the block's derates applied (about 280 to 350 ps for ``clk`` at SS). ``scan_clk`` and ``tck`` come from one tester source in test, and the lockup latch on chain 0 covers the difference between their latencies, so the top only has to bring both to the slice's pins in phase. The macros are clocked by buffers of their own beside their bank slices and arrive within the spread of the registers.
 
 Port budgets
 ------------
 
 The specification's port budgets count from the mean clock arrival at the slice's registers, the means in the table above. The constraints express each budget as an input or output delay against the register whose arrival lies nearest that mean. An input budget of 500 ps therefore means that the parser's data must reach the slice's pin at most 500 ps after the clock edge as it arrives at that register. An output budget of 560 ps means that the slice delivers its data 1,250 - 560 = 690 ps after that arrival, and the core has the remaining 560 ps to its own capture. The minimum delay is 0 in every case, so the slice holds any data that changes at its pin no earlier than that arrival.
 
-With one corner loaded the nearest register differs from corner to corner. The mode constraints in the views are written at SS, where it is ``g_bank[0].u_bank.g_slot[1].word[114]$_DFF_P_/CLK`` for ``clk`` and ``scan_clk`` and ``u_tap.dr_shift[1]$_DFFE_PP_/CLK`` for ``tck``. Those constraints also place a BUFx2 driver on every input, clocks included, so the origin that sign-off uses lies later than the table's mean by that driver's delay, 33 ps for ``clk`` at SS on the route_05 layout.
+With one corner loaded the nearest register differs from corner to corner. The mode constraints in the views are written at SS, where it is ``g_bank[5].u_bank.u_sram.observe_wdata[8]$_DFF_P_/CLK`` for ``clk`` and ``scan_clk`` and ``u_tap.dr_shift[5]$_DFFE_PP_/CLK`` for ``tck``. Those constraints also place a BUFx2 driver on every input, clocks included, so the origin that sign-off uses lies later than the table's mean by that driver's delay, 33 ps for ``clk`` at SS on the route_05 layout, where it was measured.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ Signal pins are 24 by 84 nm, at the die edge. The supply pins are the M9 straps,
    * - west
      - M4
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (40 pins)
-     - y from 5.5 to 89.6 um
+     - y from 5.5 to 96.2 um
    * - whole die
      - M9
      - ``VDD`` and ``VSS`` straps, 1.6 um wide, running the full height, each net every 6.4 um (``VDD`` from x = 5.28 um, ``VSS`` from x = 2.08 um)
@@ -176,7 +176,7 @@ Bumps and IR drop
 
 VDD and VSS come down from bumps at a 50 um pitch, alternating in both directions, each on a 16 um pad. Over the slice that is a grid of eight columns and two rows, with bump centres at x = 25, 75, ... 375 um and y = 25 and 75 um, VDD where the column and row numbers, counted from 0 at the south-west bump, add up to an even number. Each pad covers at least two M9 straps of its own net, and the M8 and M9 straps carry the current down to the block's own grid on M1, M2 and M5 to M7.
 
-The specification's IR limit is 3% per rail at 1.25 times the larger of the reordering storm and BIST on all macros, with each 256x128 macro counted at 4 mW and each 256x64 at 2 mW. In run ir_01 the block's own check found a worst static drop of 1.01% on VDD at 1.25 times the storm (79.2 mW), a third of the limit, and sign-off on the route_05 layout (run full3) read 0.48%. The chip's own grid and bumps add their drop to the block's, so the top may spend about 2% of the supply, the limit less the block's worse figure, from its supply to the bump.
+The specification's IR limit is 3% per rail at 1.25 times the larger of the reordering storm and BIST on all macros, with each 256x128 macro counted at 4 mW and each 256x64 at 2 mW. In run full6 the block's own check found a worst static drop of 1.20% on VSS at 1.25 times the storm (61.4 mW, with activity simulated on the routed netlist), two fifths of the limit, and sign-off read 0.46% on its workload. The chip's own grid and bumps add their drop to the block's, so the top may spend about 1.8% of the supply, the limit less the block's worse figure, from its supply to the bump.
 
 Resets
 ------
@@ -232,7 +232,7 @@ In scan test ``scan_clk`` replaces ``clk`` at the test clock mux, and ``tck`` ke
      - 1
      - 1
      - 1
-     - 771 pulses of ``scan_clk`` and ``tck`` together, 10 ns period
+     - 774 pulses of ``scan_clk`` and ``tck`` together, 10 ns period, one for each cell of the longest chain
    * - capture
      - 1
      - 0
@@ -248,7 +248,7 @@ In scan test ``scan_clk`` replaces ``clk`` at the test clock mux, and ``tck`` ke
 
 ``scan_en``, ``scan_in``, ``tms`` and ``tdi`` change on the falling edge of the shift clock and are sampled on the rising edge. The simulations hold ``tms`` high and ``tdi`` low. In test mode both resets pass straight through their synchronizers, and the tester holds them inactive in shift and capture. The reset synchronizers' four flops are the only flops outside the chains.
 
-The test description of the route_05 layout, which the ``scan-shift`` and ``scan-capture`` runs read, gives these chains:
+The test description of the full6 layout, which the ``scan-shift`` and ``scan-capture`` runs read, gives these chains:
 
 .. list-table::
    :header-rows: 1
@@ -259,15 +259,19 @@ The test description of the route_05 layout, which the ``scan-shift`` and ``scan
      - data out against in
      - notes
    * - 0
-     - 771
-     - inverted
+     - 774
+     - not inverted
      - 33 TAP cells on ``tck``, then the lockup latch ``scan_lockup_0_33``, then core cells
-   * - 1 to 14
+   * - 1
+     - 769
+     - inverted
+     -
+   * - 2 to 7, 9 to 14
      - 771 each
      - inverted
      -
-   * - 15
-     - 770
+   * - 8, 15
+     - 770 each
      - not inverted
      -
 
@@ -288,11 +292,11 @@ Every scan cell is an SDFHx1, whose only output is inverted, and repair has put 
    * - ``unload_inverted``
      - ``scan_out`` shows the complement of the bit that the cell holds
 
-A cell's held bit is the value that the logic sees as that register, so a tester loads register value v into a cell by applying v, inverted when ``load_inverted`` is true. After a load of 771 shifts, cell k of a chain holds the bit applied before shift 770 - k. The lockup latch passes data within the cycle and takes no shift of its own.
+A cell's held bit is the value that the logic sees as that register, so a tester loads register value v into a cell by applying v, inverted when ``load_inverted`` is true. After a load of L shifts into a chain of L cells, cell k holds the bit applied at shift L - 1 - k, counting both from 0. Shorter chains take the leading bits of a 774-shift load as padding. The lockup latch passes data within the cycle and takes no shift of its own.
 
 In capture the macros do not take part. Each wrapper's observe flops capture the macro's enable, write enable, address and write data pins, and the read data are replaced by the write-data observe flops, so the logic in front of and behind every macro is tested from the chains. The capture run loads four patterns that set up the queue-drain, probe, sweep and BIST paths to the macro pins, checks all 1,124 observe flops against the registers that drive their pins, and reads every other cell back for unknowns while the macro models read unknown.
 
-The BIST fail flop of each wrapper is an exception. The BIST compare reads the macro directly, so the fail flop captures an unknown when a pattern loads ``u_mbist.check_reg`` with 1 and the fail bit and ``u_mbist.clear_reg`` with 0. Until the compare is changed, patterns must load ``u_mbist.check_reg`` with 0 or mask the ten fail flops.
+The BIST compare reads the read data through the same bypass, so each wrapper's fail flop captures a known value too, and no cell of the chains unloads an unknown.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -328,7 +332,7 @@ A run is started and read through the TAP with the instructions of *tre_slice in
      - pass when the status reads 0000000000000011, done and pass set and every fail bit clear
      -
 
-In the ``bist-tap`` run on the route_05 netlist, done read 1 at 3,992 core cycles from the start of the simulation, 3,408 core cycles (4.3 us, about 213 TCK cycles) after the Update-DR that started the run. The exit criterion allows 50,000. A run covers all ten macros, and starting one in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
+In the ``bist-tap`` run on the full6 netlist, done read 1 at 3,992 core cycles from the start of the simulation, 3,408 core cycles (4.3 us, about 213 TCK cycles) after the Update-DR that started the run. The exit criterion allows 50,000. A run covers all ten macros, and starting one in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -338,4 +342,3 @@ The simulations do not cover the following, and no check of the project does:
 - a reset in capture. The runs hold ``rst_n`` and ``trst_n`` high throughout scan.
 - stuck-at or transition fault coverage. No installed tool generates patterns or grades faults, so the capture run proves the paths around the macros with four fixed patterns and not a coverage figure.
 - capture at speed. Capture runs on the 10 ns shift clock.
-- the BIST compare logic in capture, as described above. It is exercised only by the BIST run itself.

@@ -293,12 +293,12 @@ Port budgets are the specification's: 500 ps from the parser on ``in_*`` in both
 Scan chains
 -----------
 
-The design holds 12,304 scan cells in 16 chains of 769 each, one lockup latch where chain 0 passes from the TAP into the core domain, and the two reset synchronizers' four flops outside the chains. A load or unload takes 769 shift cycles, 7.7 us at 100 MHz. Chains are stitched by location after the first global placement, each running out from the west edge along a band of the strip and back, and the longest hop between neighboring cells is 46.6 um against the 60 um limit.
+The design holds 12,335 scan cells in 16 chains of 769 to 774, one lockup latch where chain 0 passes from the TAP into the core domain, and the two reset synchronizers' four flops outside the chains. A load or unload takes as many shift cycles as the longest chain, 7.7 us at 100 MHz. Chains are stitched by location after the first global placement, each running out from the west edge along a band of the strip and back. Once the clock tree is built, each chain is reordered in stretches of 32 cells so that the cells of one clock leaf follow each other, which takes the skew between leaves off most hops and with it most of their hold buffers (run hold_02). The longest hop between neighboring cells of the full6 layout is 57.4 um against the 60 um limit.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f6bdd2c, the last change that a report called for (the P2 row compares, from the placed timing of run place_04). The first whole sign-off and the runs after it called for constraint, testbench and layout changes only. From here on an RTL change needs a reason from a report, a review or a failing test. The outline that 52% utilization sets is a die of 400 by 100 um and a core from (1.08, 1.08) to (398.92, 98.92) um, or 397.84 by 97.84 um, from 8,065 um2 of synthesized cells and 11,236 um2 of macros.
+The RTL is frozen at commit f6bdd2c, the last change that a report called for (the P2 row compares, from the placed timing of run place_04). The first whole sign-off and the runs after it called for constraint, testbench and layout changes only. From here on an RTL change needs a reason from a report, a review or a failing test. One has come since: the scan capture run on the routed netlist of route_05 unloaded unknowns from the wrappers' BIST fail flops (5 of 49,340 cells in 4 patterns), since the BIST compare read the macro's output and not the test-mode bypass. The compare now reads through the bypass (commit 395a491), which changes nothing outside test mode. The RTL assertions also wait for their domain's first reset, in code that synthesis does not read. The outline that 52% utilization sets is a die of 400 by 100 um and a core from (1.08, 1.08) to (398.92, 98.92) um, or 397.84 by 97.84 um, from 8,065 um2 of synthesized cells and 11,236 um2 of macros.
 
 Clocks, modes and reset
 -----------------------

@@ -203,9 +203,26 @@ the grid generator then leaves no unjoined piece and no warning, where the
 present script leaves the ten pieces and two warnings of rails without vias
 above the upper flow-context macros. With the macros alone at their
 estimates, the drop on that copy is the same either way (4.02 mV on VDD and
-4.38 mV on VSS), which also shows that the pieces carry no current that
-matters. The change is for the next layout run. The list must then be emptied,
-and until it is, the check prints every listed piece that it no longer finds.
+4.38 mV on VSS), which also shows that the pieces carried no current that
+mattered. The change went into the next layout, route_07, and the list is empty.
+
+On route_07
+-----------
+
+With the 0.5 um halo the check finds no unjoined piece on route_07, and the
+storm is still the larger load (``make ir`` on the layout of run full5)::
+
+    FIGURE unjoined_macro_pieces 0
+    Load storm: cells 17.15 mW, macros 32.00 mW (estimates), total 49.15 mW, checked at 61.44 mW
+    Load bist: cells 8.92 mW, macros 32.00 mW (estimates), total 40.92 mW, checked at 51.15 mW
+    FIGURE ir_drop_pct_VDD_storm 0.96
+    FIGURE ir_drop_pct_VSS_storm 1.20
+    FIGURE ir_drop_pct_VDD_bist 0.89
+    FIGURE ir_drop_pct_VSS_bist 1.14
+    IR PASS: worst drop 1.20% within 3%, 0 unjoined macro supply pieces, all listed
+
+The router's DRC and sign-off's deck passed the new grid (full5: 0
+violations).
 
 Failing inputs
 --------------
@@ -234,6 +251,4 @@ Not checked
 
 The simulations run without delays, so glitch power is left out, and nets
 that stay unknown count as quiet. Both loads still rest on the estimated
-macro power, at the typical corner only. The halo change was run through the
-grid generator and the solver on the copy, not through the router's DRC.
-Current density is not judged.
+macro power, at the typical corner only. Current density is not judged.

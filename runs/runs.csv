@@ -19,3 +19,12 @@ route_05,2026-12-20,a868741,GDS,0.057,0.000,0.015,2,0,10095.6,74090,hold repaire
 full2,2026-12-20,a868741,sign-off,0.067,,0.012,2,0,9922.4,68151,SIGNOFF FAIL on route_05; every mode met at SS and FF; clock slew 30.7 ps at TT (0 of 12341 pins over); skew 29 ps; port skew 17 ps; IR 0.48%; left: stale reset crossing entry for the test modes and the record; 48 min on 8 cores
 full3,2026-12-20,9c8a3cf,sign-off,0.067,0.000,0.012,2,0,9922.4,68151,recorded run on route_05; every check passes but record on its own pending row; clock slew 30.7 ps; IR 0.48%
 full4,2026-12-20,736912a,sign-off,0.067,0.000,0.012,2,0,9922.4,68151,SIGNOFF PASS on route_05: 29 checks passed; record within its bounds; none pending
+hold_01,2026-12-20,a69d99e,hold report,,,0.0115,,,730.1,8995,route_05's hold buffers by cause: 6129 on scan hops (all but 44 between two clock leaves); 2405 functional; 361 data ports; 100 chain ports
+h1,2026-12-20,49d89ef,global route,,,,,,,3630,route_05's placement with chains regrouped by clock leaf after the tree; old margin of 20 ps; hold buffers 2857 at the tree (route_05: 7675) and 773 at global route; scan-hop buffers at global route 1570 (route_05: 6040)
+route_06,2026-12-20,775fea2,GDS,0.059,0.000,0.010,2,0,9660.9,68362,regrouped chains; test-mode port budgets in the flow; hold margin 10 ps; 3551 hold buffers; timing sign-off: setup +0.064 ns at SS; hold +0.0103 ns at FF; scan shift and capture pass
+ir_02,2026-12-20,95d1617,IR on the routed layout,,,,,,,,workload storm and March C- activity from netlist simulation; macros set to 4 and 2 mW (the old script drew 20.1 mW for a printed 63.4 mW); route_05 1.22%; ten unjoined macro stripes joined by a 0.5 um macro-grid halo (0 left on route_07: 1.20%)
+stress_01,2026-12-20,49d89ef,testbench trace,,,,,,,,stress run at 2.034 cycles a descriptor: 492 port cycles of flow-context macro 2 go to context write-backs of table releases; bound stated in the specification
+route_07,2026-12-20,95d1617,GDS,0.065,0.000,0.009,2,0,9672.5,68684,route_06 with the macro grid's halo at 0.5 um above and below; routed repair found 5.75 ps and added 225 hold buffers; 3574 hold buffers in all; chains of 769 to 774
+full5,2026-12-21,95d1617,sign-off,0.068,0.000,0.008,2,0,9499.4,62745,SIGNOFF PASS on route_07 with --record; 28 checks passed; clock slew 35.5 ps; skew 31 ps; IR 0.46%; 21 min
+ci4,2026-12-21,b41e1c3,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME: make test passes in 15 min (beside a sign-off run); mutants 29 of 30 in 147 s; placed netlist equivalent
+full6,2026-12-21,7ab4ed7,sign-off,0.068,0.000,0.008,2,0,9499.4,62745,make signoff from a clean checkout with build/ empty: synthesis; layout to GDS (same DEF as route_07); views; SIGNOFF PASS with 28 checks passed (lock not applicable outside the project's parent); own checks pass: reset X; BIST through the TAP 3992 cycles; scan shift 769 to 774; capture 0 mismatches 0 unknown; IR 1.20%; SLVT 3.5%; floorplan; views within 1.19 ps; hold report 3574 buffers; 47 min
