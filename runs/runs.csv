@@ -29,3 +29,5 @@ full5,2026-12-21,95d1617,sign-off,0.068,0.000,0.008,2,0,9499.4,62745,SIGNOFF PAS
 ci4,2026-12-21,b41e1c3,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME: make test passes in 15 min (beside a sign-off run); mutants 29 of 30 in 147 s; placed netlist equivalent
 full6,2026-12-21,7ab4ed7,sign-off,0.068,0.000,0.008,2,0,9499.4,62745,make signoff from a clean checkout with build/ empty: synthesis; layout to GDS (same DEF as route_07); views; SIGNOFF PASS with 28 checks passed (lock not applicable outside the project's parent); own checks pass: reset X; BIST through the TAP 3992 cycles; scan shift 769 to 774; capture 0 mismatches 0 unknown; IR 1.20%; SLVT 3.5%; floorplan; views within 1.19 ps; hold report 3574 buffers; 47 min
 rel1,2026-12-21,7ab4ed7,sign-off --release,0.068,0.000,0.008,2,0,9499.4,62745,signoff run --release on the build of full6: SIGNOFF PASS with 28 checks passed; nothing open; 31 min
+full7,2026-12-21,1204653,sign-off,0.068,0.000,0.008,2,0,9499.4,62745,make signoff from a clean checkout inside the project's parent: same layout as full6; SIGNOFF PASS with 29 checks passed (lock included); own checks pass; 36 min
+rel2,2026-12-21,1204653,sign-off --release,0.068,0.000,0.008,2,0,9499.4,62745,signoff run --release on the build of full7: SIGNOFF PASS with 29 checks passed; 30 min
