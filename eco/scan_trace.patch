@@ -1,0 +1,54 @@
+--- a/flow/scan_trace.tcl
++++ b/flow/scan_trace.tcl
+@@ -23,7 +23,10 @@
+         set pin [[$iterm getMTerm] getName]
+         # Only the stitch's own latches belong to a chain, not the TAP's
+         # tdo latch
++        # The ECO's flops with asynchronous reset take their scan input
++        # through a multiplexer of their own
+         if { ($pin eq "SI" && [string match SDF* $master])
++             || ($pin eq "A2" && [string match eco_scan_mux_* [$inst getName]])
+              || ($pin eq "D" && [string match DLL* $master]
+                  && [string match scan_lockup_* [$inst getName]]) } {
+           lappend found [list $iterm $inversions]
+@@ -118,6 +121,20 @@
+   return [list unknown $inverted]
+ }
+ 
++# Flop behind a scan multiplexer of the ECO
++proc scan_mux_flop { mux } {
++  set net [[$mux findITerm Y] getNet]
++  if { $net eq "NULL" } {
++    return NULL
++  }
++  foreach iterm [$net getITerms] {
++    if { [[$iterm getMTerm] getName] eq "D" && [string match DFFASRHQN* [[[$iterm getInst] getMaster] getName]] } {
++      return [$iterm getInst]
++    }
++  }
++  return NULL
++}
++
+ proc scan_output_net { inst } {
+   foreach pin {QN Q Y} {
+     set iterm [$inst findITerm $pin]
+@@ -160,11 +177,18 @@
+         break
+       }
+       set inst [$sink getInst]
++      if { [string match eco_scan_mux_* [$inst getName]] } {
++        set inst [scan_mux_flop $inst]
++        if { $inst eq "NULL" } {
++          dict lappend chain errors "scan multiplexer [[$sink getInst] getName] drives no flop"
++          break
++        }
++      }
+       set master [[$inst getMaster] getName]
+       set box [$inst getBBox]
+       set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+       set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+-      if { [string match SDF* $master] } {
++      if { [string match SDF* $master] || [string match DFFASRHQN* $master] } {
+         incr inversions
+         dict lappend chain cells [list [$inst getName] $master $x $y $inversions]
+       } elseif { [string match DLL* $master] } {
