@@ -11,20 +11,30 @@
               || ($pin eq "D" && [string match DLL* $master]
                   && [string match scan_lockup_* [$inst getName]]) } {
            lappend found [list $iterm $inversions]
-@@ -118,6 +121,20 @@
+@@ -118,6 +121,30 @@
    return [list unknown $inverted]
  }
  
-+# Flop behind a scan multiplexer of the ECO
++# Flop behind a scan multiplexer of the ECO, also behind the buffers that
++# hold repair may put on the way
 +proc scan_mux_flop { mux } {
 +  set net [[$mux findITerm Y] getNet]
-+  if { $net eq "NULL" } {
-+    return NULL
-+  }
-+  foreach iterm [$net getITerms] {
-+    if { [[$iterm getMTerm] getName] eq "D" && [string match DFFASRHQN* [[[$iterm getInst] getMaster] getName]] } {
-+      return [$iterm getInst]
++  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
++    set next NULL
++    foreach iterm [$net getITerms] {
++      if { ![$iterm isInputSignal] } {
++        continue
++      }
++      set inst [$iterm getInst]
++      set master [[$inst getMaster] getName]
++      if { [[$iterm getMTerm] getName] eq "D" && [string match DFFASRHQN* $master] } {
++        return $inst
++      }
++      if { [regexp {^(BUF|HB)} $master] } {
++        set next [[$inst findITerm Y] getNet]
++      }
 +    }
++    set net $next
 +  }
 +  return NULL
 +}
@@ -32,7 +42,7 @@
  proc scan_output_net { inst } {
    foreach pin {QN Q Y} {
      set iterm [$inst findITerm $pin]
-@@ -160,11 +177,18 @@
+@@ -160,11 +187,18 @@
          break
        }
        set inst [$sink getInst]
