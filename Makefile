@@ -12,8 +12,12 @@ include model/murphi.mk
 include scripts/hold_parasitics.mk
 include scripts/hold.mk
 include tb/tb.mk
+include eco/eco.mk
+include tools/eco.mk
+include tools/netlist_bench.mk
+include scripts/worst_paths.mk
 
-.PHONY: help test ci model-check bench-signoff early floorplan-check place-checks signoff own-checks
+.PHONY: help test ci model-check bench-signoff early floorplan-check place-checks signoff own-checks release-1.0
 
 help:
 	@echo "make test        what CI runs: model, bench, mutants, placement, equivalence, early sign-off, floorplan"
@@ -23,7 +27,8 @@ help:
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make views       hand-off views into build/views"
 	@echo "make views-check LEF pins and timing models against the routed layout"
-	@echo "make signoff     the whole sign-off run"
+	@echo "make signoff     release 1.1: release 1.0 rebuilt, the ECO on it, its sign-off and checks"
+	@echo "make release-1.0 release 1.0 alone: its sign-off and checks"
 
 # Reference model and its generated cases
 model-check:
@@ -57,7 +62,7 @@ place-checks: $(FLOW_PLACED)
 		|| { grep -E 'FIGURE|unmatched|illegal|unconnected|FAIL|rror' build/check_placed/log | head -30; exit 1; }
 	@grep -E 'FIGURE|PASS' build/check_placed/log
 
-test: tools-present model-check bench-signoff flow-place place-checks equiv early floorplan-check
+test: tools-present model-check bench-signoff eco-bench-signoff flow-place place-checks equiv early floorplan-check
 
 ci: test
 
@@ -85,8 +90,13 @@ own-checks: flow-final
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-signoff: flow-final views
+# Release 1.0 on its own: the whole sign-off of the frozen design
+release-1.0: flow-final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tre_slice || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Release 1.1: the release-1.0 layout rebuilt from the frozen RTL and
+# scripts, the ECO on it, its whole sign-off and our checks on its layout
+signoff: flow-final views eco-signoff
