@@ -181,7 +181,7 @@ The specification's IR limit is 3% per rail at 1.25 times the larger of the reor
 Resets
 ------
 
-``rst_n`` and ``trst_n`` are asynchronous and each passes a reset synchronizer, so either can be asserted alone at any time. Every functional flop has a synchronous reset, so the reset's own clock must run while it is low.
+``rst_n`` and ``trst_n`` are asynchronous and each passes a reset synchronizer, so either can be asserted alone at any time. The core's flops have a synchronous reset, so ``clk`` must run while ``rst_n`` is low. The TAP's controller, instruction and BIST control flops clear asynchronously, so ``trst_n`` acts with ``tck`` stopped.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ Resets
    * - ``rst_n``
      - resets the core domain: the pipeline, the queues, the occupancy map, the counters, the configuration registers, and the BIST controller and its status. ``in_ready``, ``out_valid`` and ``free_valid`` fall at once, so no port transfers from the first edge after ``rst_n`` falls. After release a 256-cycle sweep closes every flow, and ``in_ready`` rises one cycle after it. The TAP keeps its state.
    * - ``trst_n``
-     - resets the TAP only, which reaches Test-Logic-Reset at the first ``tck`` edge while ``trst_n`` is low and stays there for two ``tck`` edges after it rises. ``tck`` must run meanwhile. A BIST run in progress is aborted, which clears the occupancy map and the queues and runs the sweep before ``in_ready`` rises again, but keeps the counters, the configuration and the BIST status. With no run in progress the core is untouched.
+     - resets the TAP only. Alone, with ``tck`` running or stopped, ``trst_n`` low puts the TAP in Test-Logic-Reset at once, selects BYPASS, clears MBIST_CTRL and holds ``tdo`` low. The TAP stays in Test-Logic-Reset for two ``tck`` edges after ``trst_n`` rises. A BIST run in progress is aborted within a few core cycles, which clears the occupancy map and the queues and runs the sweep before ``in_ready`` rises again (262 cycles after the fall of ``trst_n`` in the testbench), but keeps the counters, the configuration and the BIST status. With no run in progress the core is untouched. Release 1.0 needed a ``tck`` edge for all of this.
 
 In test mode both resets pass straight through their synchronizers, and the tester holds them inactive in shift and capture.
 

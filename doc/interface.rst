@@ -448,6 +448,8 @@ A typical sequence from reset: hold ``trst_n`` low or clock five TMS ones, load 
 Resets
 ------
 
-``trst_n`` passes through a reset synchronizer on ``tck``, so the TAP reaches Test-Logic-Reset at the first ``tck`` edge while ``trst_n`` is low, and stays there for two ``tck`` edges after it rises, ignoring ``tms`` on those edges. With ``tck`` stopped the TAP keeps its state, which is harmless because the core acts only on rises of the BIST controls that it sees after its own reset (a rise within three core cycles after the core reset ends is ignored too).
+``trst_n`` low puts the TAP in Test-Logic-Reset at once, whether ``tck`` runs or not: the controller's state, the instruction (BYPASS) and MBIST_CTRL (00) clear asynchronously, ``tap_reset`` rises towards the core and ``tdo`` goes low. The release passes a reset synchronizer on ``tck``, so the TAP stays in Test-Logic-Reset for two ``tck`` edges after ``trst_n`` rises, ignoring ``tms`` on those edges. A BIST run in progress is aborted within a few core cycles of the fall of ``trst_n``, with ``tck`` stopped too, and ``in_ready`` rises once the abort's sweep is over. The core acts only on rises of the BIST controls that it sees after its own reset (a rise within three core cycles after the core reset ends is ignored too).
+
+Release 1.0 reset the TAP synchronously, at the first ``tck`` edge while ``trst_n`` was low, so with ``tck`` stopped it kept its state and its BIST controls until ``tck`` ran again. Release 1.1 changes only that.
 
 ``rst_n`` resets the core domain: the pipeline, the queues, the occupancy map, the counters, the configuration registers, and the BIST controller and status. ``trst_n``, or five TCK cycles with ``tms`` high, resets the TAP only. Neither reset touches the other domain's state, except that the TAP reset aborts a BIST run as described above. No port accepts or offers a transfer while the logic behind it is in reset.
