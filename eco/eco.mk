@@ -147,7 +147,7 @@ eco-own-checks: eco-views
 	echo "own checks of the ECO passed"
 
 # Release 1.1: the ECO's whole sign-off and our checks on its layout
-eco-signoff: eco-views $(ECO_SRC)/tb.txt
+eco-signoff: eco-views $(ECO_SRC)/tb.txt $(ECO_IMAGE)
 	@status=0; \
 	signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
@@ -160,3 +160,16 @@ eco-bench-signoff: $(ECO_SRC)/rtl.txt $(ECO_SRC)/tb.txt
 	signoff run $(ECO_SIGNOFF) --only design,bench --out build/signoff/ci_eco
 
 .PHONY: eco-bench-signoff
+
+# Picture of the ECO layout
+ECO_IMAGE = $(ECO_WORK)/tre_slice_eco.png
+
+$(ECO_IMAGE): $(ECO_FINAL_DEF) $(FLOW_ROOT)/flow/image.tcl $(FLOW_ROOT)/flow/image_scale.py
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_PNG=$(@:.png=_full.png) IMAGE_RESOLUTION=0.25 \
+	  IMAGE_LEFS='$(FLOW_LEFS)' $(FLOW_PINNED) openroad -exit -no_init -no_splash $(FLOW_ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(@:.png=_full.png) -rd target=$@ -rd width=1000 \
+	  -r $(FLOW_ROOT)/flow/image_scale.py
+
+eco-image: $(ECO_IMAGE)
+
+.PHONY: eco-image

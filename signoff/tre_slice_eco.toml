@@ -101,6 +101,32 @@ from = ["u_mbist.pass_reg", "*.u_sram.fail"]
 to = ["u_tap.dr_shift"]
 reason = "pass and the sticky fail bits hold still after a run and the TAP captures them only once the synchronized done is high"
 
+# Bounds of the ECO. The change itself adds 71 cells (48 gates of the new
+# cones, 11 flops, 11 scan multiplexers and one scan-enable inverter) and
+# removes 46 (the 11 old flops and the 35 gates of their old cones), and the
+# routed repair may add some buffers on the touched nets. No unchanged cell
+# may move or change size. The nets of the new cells and those that gained or
+# lost a pin, about 140, are routed again.
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "cells_removed"
+max = 46
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 160
+
 # Our own mutant on the new reset, which the testbench's stopped-tck case
 # must catch
 [[fault]]
