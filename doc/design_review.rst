@@ -95,9 +95,10 @@ Every covering run above exists and passes on the RTL of the release, in both si
 Changes after the review
 ------------------------
 
-Four later changes alter the plan. Each was read against the same questions (ordinary operation, limits and mode changes, budgets) and needs no new finding:
+Five later changes alter the plan. Each was read against the same questions (ordinary operation, limits and mode changes, budgets) and needs no new finding:
 
 - Six table banks instead of eight, from the trial synthesis (run size_01). The hash, the wrap rule and the bench hold for every count from 6 to 10.
 - ``tdo`` leaves the TAP through a latch open while ``tck`` is low instead of a falling-edge flop, which sampled ``scan_en`` half a shift cycle after the tester changed it. Covered by ``tap_reset`` and ``bist`` and by the scan shift check.
 - Capture times ``scan_clk`` and ``tck`` together, as shift does, since both come from one tester source and the chains and ``scan_en`` cross between the domains. Covered by the whole sign-off run's capture mode.
 - Shift and capture hold ``rst_n`` and ``trst_n`` inactive by case analysis, since in test mode they pass straight to the ports. The resets are tested by patterns of their own at the tester's slow rate, which this block does not yet provide.
+- Release 1.1 clears the TAP controller, the instruction and MBIST_CTRL asynchronously from the synchronized ``trst_n``, so the TAP reaches Test-Logic-Reset with ``tck`` stopped. Release stays on ``tck`` through the synchronizer, and the recovery and removal of the new reset pins are timed in every mode. The ``tap_reset`` level may now rise at any time against ``tck``, which the core's two-flop synchronizer already took as an asynchronous level, and the BIST control levels fall at once, which the core ignores since it acts on rises alone. In test mode the tester holds ``trst_n`` high and the eleven flops stay on chain 0, each behind a scan multiplexer of its own. Covered by the ``tap_reset`` run with ``tck`` stopped (run tap_trst_01), its run on the routed netlist and the ECO's sign-off (run eco_01).
