@@ -30,9 +30,15 @@ eco-src: $(ECO_SRC)/rtl.txt $(ECO_SRC)/tb.txt $(ECO_SRC)/scripts.txt
 # Cones of the changed registers from the resynthesized netlist
 ECO_REGISTERS := u_tap.state u_tap.tap_reset_reg u_tap.instruction u_tap.control
 ECO_CONES     := $(ECO_DIR)/cones.tcl
+# The TAP's reset is taken from the release's synchronizer output. Synthesis
+# of the patched RTL maps the synchronizer's test-mode multiplexer with a
+# consensus term, through which the raw trst_n would reach the new reset
+# pins in every mode; the release's multiplexer blocks it when test_mode is
+# low. Both cells drive the synchronizer's active-high reset.
+ECO_SAME_NETS := u_reset_sync_tck._09_/Y=u_reset_sync_tck._10_/Y
 
 $(ECO_CONES): $(ECO_SYNTH) eco/eco_cones.py
-	python3 eco/eco_cones.py $(ECO_SYNTH) $@ $(FLOW_LEFS) -- $(ECO_REGISTERS)
+	python3 eco/eco_cones.py $(ECO_SYNTH) $@ $(FLOW_LEFS) -- $(ECO_REGISTERS) -- $(ECO_SAME_NETS)
 
 # The layout ECO runs in a flow folder of its own, from a copy of the
 # release-1.0 routed database

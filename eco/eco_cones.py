@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Fan-in cones of the changed registers, from the resynthesized netlist.
 
-Usage: eco_cones.py NETLIST OUT.tcl LEF... -- REGISTER_PREFIX...
+Usage: eco_cones.py NETLIST OUT.tcl LEF... -- REGISTER_PREFIX... [-- NEW/PIN=OLD/PIN...]
 
 Writes the registers that the patched RTL changed, and every gate between
 them and the registers or ports that feed them, as Tcl lists for the
 layout ECO. A leaf is named by what drives it in both netlists: a
 register by its RTL name and pin, or a top port. Buffers are looked
-through, since layout repair buffers the nets again.
+through, since layout repair buffers the nets again. NEW/PIN=OLD/PIN names
+a net of the new netlist that the release layout already has, by the cells
+that drive it in each.
 """
 
 import re
@@ -83,6 +85,13 @@ def main():
     netlist, out_path = sys.argv[1:3]
     lefs = sys.argv[3:split]
     prefixes = sys.argv[split + 1:]
+    known = {}
+    if "--" in prefixes:
+        split = prefixes.index("--")
+        for pair in prefixes[split + 1:]:
+            new_driver, old_driver = pair.split("=")
+            known[tuple(new_driver.rsplit("/", 1))] = old_driver.rsplit("/", 1)
+        prefixes = prefixes[:split]
 
     directions = read_directions(lefs)
     ports, cells = read_netlist(netlist)
@@ -124,7 +133,9 @@ def main():
         else:
             driver, pin = drivers[net]
             master = cells[driver][0]
-            if re.match(r"(BUF|HB)", master):
+            if (driver, pin) in known:
+                ref = "driver {%s} %s" % tuple(known[(driver, pin)])
+            elif re.match(r"(BUF|HB)", master):
                 ref = reference(cells[driver][1]["A"])
             elif is_register(master):
                 ref = "register {%s} %s" % (rtl_name(driver), pin)
@@ -170,6 +181,9 @@ def main():
         for index, (name, master, connections) in enumerate(gates):
             out.write("  {{eco_cell_%d} %s {%s} {%s}}\n" % (index, master, " ".join(connections), name))
         out.write("}\n")
+    for new_driver in known:
+        if new_driver not in drivers.values():
+            sys.exit("eco_cones: no cell %s/%s in %s" % (new_driver + (netlist,)))
     print("eco_cones: %d registers, %d gates in their cones" % (len(registers), len(gates)))
 
 

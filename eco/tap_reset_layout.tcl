@@ -20,6 +20,12 @@ proc plain_name { name } {
   return [string map {\\ ""} $name]
 }
 
+# Bus brackets inside a name are escaped in the database, as the
+# netlist reader leaves them
+proc database_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_master { name } {
   set master [[ord::get_db] findMaster $name]
   if { $master eq "NULL" } {
@@ -74,6 +80,13 @@ proc reference_net { reference } {
     }
     port {
       set net [port_net $name]
+    }
+    driver {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        utl::error FLW 99 "No cell $name in the release layout"
+      }
+      set net [[$inst findITerm $pin] getNet]
     }
     default {
       utl::error FLW 93 "Unknown cone reference $reference"
@@ -143,7 +156,7 @@ foreach entry $replaced {
   set old [$block findInst $old_name]
   odb::dbInst_destroy $old
 
-  set flop [odb::dbInst_create $block [find_master $master] $name]
+  set flop [odb::dbInst_create $block [find_master $master] [database_name $name]]
   [$flop findITerm CLK] connect [dict get $nets CLK]
   [$flop findITerm QN] connect [dict get $nets QN]
   set data {}

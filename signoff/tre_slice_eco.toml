@@ -101,7 +101,7 @@ from = ["u_mbist.pass_reg", "*.u_sram.fail"]
 to = ["u_tap.dr_shift"]
 reason = "pass and the sticky fail bits hold still after a run and the TAP captures them only once the synchronized done is high"
 
-# Bounds of the ECO. The change itself adds 71 cells (48 gates of the new
+# Bounds of the ECO. The change itself adds 68 cells (45 gates of the new
 # cones, 11 flops, 11 scan multiplexers and one scan-enable inverter) and
 # removes 46 (the 11 old flops and the 35 gates of their old cones), and the
 # routed repair may add some buffers on the touched nets. No unchanged cell
