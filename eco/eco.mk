@@ -21,7 +21,7 @@ $(ECO_SRC)/$(1).txt: $(2) $(wildcard $(addsuffix /*,$(3)))
 endef
 $(eval $(call eco_copy,rtl,eco/tap_reset_rtl.patch,rtl))
 $(eval $(call eco_copy,tb,eco/tap_reset_tb.patch,tb))
-$(eval $(call eco_copy,scripts,eco/scan_trace.patch,flow scripts))
+$(eval $(call eco_copy,scripts,eco/scan_chain_scripts.patch,flow scripts))
 
 eco-src: $(ECO_SRC)/rtl.txt $(ECO_SRC)/tb.txt $(ECO_SRC)/scripts.txt
 

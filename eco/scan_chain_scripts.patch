@@ -11,7 +11,7 @@
               || ($pin eq "D" && [string match DLL* $master]
                   && [string match scan_lockup_* [$inst getName]]) } {
            lappend found [list $iterm $inversions]
-@@ -118,6 +121,30 @@
+@@ -118,6 +121,54 @@
    return [list unknown $inverted]
  }
  
@@ -39,10 +39,34 @@
 +  return NULL
 +}
 +
++# Scan multiplexer of an ECO flop, or NULL for any other register
++proc scan_mux_of_flop { flop } {
++  set iterm [$flop findITerm D]
++  if { $iterm eq "NULL" } {
++    return NULL
++  }
++  set net [$iterm getNet]
++  for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
++    set driver [$net getFirstOutput]
++    if { $driver eq "NULL" } {
++      return NULL
++    }
++    set inst [$driver getInst]
++    if { [string match eco_scan_mux_* [$inst getName]] } {
++      return $inst
++    }
++    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
++      return NULL
++    }
++    set net [[$inst findITerm A] getNet]
++  }
++  return NULL
++}
++
  proc scan_output_net { inst } {
    foreach pin {QN Q Y} {
      set iterm [$inst findITerm $pin]
-@@ -160,11 +187,18 @@
+@@ -160,11 +211,18 @@
          break
        }
        set inst [$sink getInst]
@@ -62,3 +86,22 @@
          incr inversions
          dict lappend chain cells [list [$inst getName] $master $x $y $inversions]
        } elseif { [string match DLL* $master] } {
+--- a/scripts/check_floorplan.tcl
++++ b/scripts/check_floorplan.tcl
+@@ -477,12 +477,14 @@
+   figure chain_clock_order_faults $bad_crossings 0 [expr { $bad_crossings == 0 }]
+ 
+   # Every flop but the reset synchronizers is on a chain. The TAP's tdo
+-  # latch is no flop: it only delays tdo to the falling edge of tck.
++  # latch is no flop: it only delays tdo to the falling edge of tck. A flop
++  # with set and reset pins scans through a multiplexer of its own.
+   set scan_cells 0
+   set plain_flops 0
+   foreach inst $cells {
+     set master [[$inst getMaster] getName]
+-    if { [string match SDF* $master] } {
++    if { [string match SDF* $master]
++         || ([string match DFFASRHQN* $master] && [scan_mux_of_flop $inst] ne "NULL") } {
+       incr scan_cells
+     } elseif { [regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]
+                && ![regexp {^u_reset_sync_(core|tck)\.} [plain_name [$inst getName]]]
