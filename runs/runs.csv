@@ -31,3 +31,6 @@ full6,2026-12-21,7ab4ed7,sign-off,0.068,0.000,0.008,2,0,9499.4,62745,make signof
 rel1,2026-12-21,7ab4ed7,sign-off --release,0.068,0.000,0.008,2,0,9499.4,62745,signoff run --release on the build of full6: SIGNOFF PASS with 28 checks passed; nothing open; 31 min
 full7,2026-12-21,1204653,sign-off,0.068,0.000,0.008,2,0,9499.4,62745,make signoff from a clean checkout inside the project's parent: same layout as full6; SIGNOFF PASS with 29 checks passed (lock included); own checks pass; 36 min
 rel2,2026-12-21,1204653,sign-off --release,0.068,0.000,0.008,2,0,9499.4,62745,signoff run --release on the build of full7: SIGNOFF PASS with 29 checks passed; 30 min
+ci5,2026-12-21,8b0a719,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME: make test passes in 18 min beside a sign-off run; the ECO's design description and patched testbench pass
+tap_trst_01,2026-12-21,30216df,testbench,,,,,,,,tap_reset with tck stopped: BENCH FAIL on the release-1.0 RTL (both simulators) and on the release-1.0 routed netlist; BENCH PASS on the patched RTL
+eco_01,2026-12-21,b99d942,ECO and sign-off,0.068,0.000,0.008,,0,9502.1,62777,TAP reset ECO on the release-1.0 routed database in the working build: 78 cells added; 46 removed; 0 moved; 0 resized; 142 nets rerouted; SIGNOFF PASS with 30 checks passed (--record); own checks pass but the floorplan check (fixed by the chain scripts patch); tap_reset passes on the routed netlist; routed netlist equivalent to the patched RTL

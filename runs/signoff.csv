@@ -20,3 +20,24 @@ tre_slice,setup_slack_ns,0.067784
 tre_slice,synth_cells,48118
 tre_slice,timed_endpoints,116378
 tre_slice,wire_length_um,960117
+tre_slice-eco,bench_chain_cycles_per_release,3
+tre_slice-eco,bench_cycles,7302
+tre_slice-eco,bench_farahead_cycles_per_descriptor,1.929
+tre_slice-eco,bench_ingress_cycles_per_descriptor,1.626
+tre_slice-eco,bench_inorder_cycles_per_descriptor,1.001
+tre_slice-eco,bench_storm_end_ns,6802
+tre_slice-eco,bench_storm_start_ns,691
+tre_slice-eco,bench_stress_cycles_per_descriptor,2.034
+tre_slice-eco,cell_area_um2,9502.06
+tre_slice-eco,core_area_um2,38882.7
+tre_slice-eco,die_area_um2,40000
+tre_slice-eco,excepted_endpoints,156
+tre_slice-eco,exceptions,19
+tre_slice-eco,hold_slack_ns,0.007983
+tre_slice-eco,max_delays_ns,1.25
+tre_slice-eco,period_ns,1.25
+tre_slice-eco,power_mw,70.1468
+tre_slice-eco,setup_slack_ns,0.067784
+tre_slice-eco,synth_cells,48018
+tre_slice-eco,timed_endpoints,116345
+tre_slice-eco,wire_length_um,960299
