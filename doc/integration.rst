@@ -1,12 +1,12 @@
 tre_slice integration notes
 ===========================
 
-The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Its figures come from the routed layout of run full6, the clean-checkout sign-off of the release, unless they name another run, and each names the corner at which it was measured.
+The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Its figures come from the routed layout of run full6, the clean-checkout sign-off of release 1.0, unless they name another run, and each names the corner at which it was measured. Release 1.1 is an ECO on that layout that changes only the TAP's reset (run eco_01): its clock pins, port registers, grid and chains are release 1.0's, and its own checks and sign-off repeat the figures below unless this page says otherwise.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the routed layout, and ``make views-check`` holds the LEF and the timing models against that layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
+``make views`` writes the hand-off views into ``build/views`` from the routed layout of release 1.0, and ``make eco-views`` writes release 1.1's into ``build/eco/views`` from the ECO's layout, and ``make views-check`` holds the LEF and the timing models against that layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
