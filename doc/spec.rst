@@ -323,7 +323,7 @@ Clocks, modes and reset
      - ``test_mode`` 1, ``scan_en`` free with an input delay
      - ``scan_clk`` 10 ns and ``tck`` 10 ns from one tester source, timed together
 
-The test clock mux (``tre_clock_mux``, built from kit cells) sits at the root of the core tree near the centre of the strip and selects ``scan_clk`` when ``test_mode`` is high, as in *Scan-path DFT of a radar chip*, section 3.1. The TAP keeps ``tck`` in every mode and runs at the shift rate in the test modes, since a chain that crosses domains must see one edge in each for every shift. Every functional flip-flop has a synchronous reset from its domain's ``tre_reset_sync``, because ASAP7 has no scan flop with an asynchronous reset. The two reset synchronizers are the only non-scan flops, and in test mode their outputs follow the reset pins. ``trst_n`` is asynchronous, as 1149.1 requires, and has no port budget.
+The test clock mux (``tre_clock_mux``, built from kit cells) sits at the root of the core tree near the centre of the strip and selects ``scan_clk`` when ``test_mode`` is high, as in *Scan-path DFT of a radar chip*, section 3.1. The TAP keeps ``tck`` in every mode and runs at the shift rate in the test modes, since a chain that crosses domains must see one edge in each for every shift. Every functional flip-flop of the core has a synchronous reset from its domain's ``tre_reset_sync``, because ASAP7 has no scan flop with an asynchronous reset. From release 1.1 the TAP's controller, instruction and MBIST_CTRL flops clear asynchronously from the synchronizer on ``tck``, and each of them scans through a multiplexer of its own in front of a flop with set and reset pins. The two reset synchronizers are the only non-scan flops, and in test mode their outputs follow the reset pins. ``trst_n`` is asynchronous, as 1149.1 requires, and has no port budget.
 
 Signals cross between ``tck`` and the core clock only through ``tre_sync``: the BIST start, abort and TAP-reset levels into the core, and the BIST ``done`` bit into the TAP. The pass and fail bits are read in the TAP only while the synchronized ``done`` is 1, when they are stable. These paths and the reset inputs are bounded by a maximum delay of one core period, with no hold check.
 
@@ -402,7 +402,7 @@ TAP controller
 
 Entering Test-Logic-Reset selects BYPASS and clears MBIST_CTRL in the same TCK cycle. ``tap_reset`` comes from a flop that is set on that same edge, because it crosses into the core clock and must not glitch.
 
-``trst_n`` reaches the TAP through ``u_reset_sync_tck``, since the TAP's flops are scan flops with a synchronous reset. The reset therefore takes effect at the first rising edge of ``tck`` with ``trst_n`` low, and the TAP stays in Test-Logic-Reset for two rising edges after ``trst_n`` rises. A tester must keep ``tck`` running while ``trst_n`` is low, and it holds ``tms`` high for at least two cycles after releasing it, since those edges are not seen by the state machine.
+``trst_n`` reaches the TAP through ``u_reset_sync_tck``, which asserts its output at once and releases it on ``tck``. In release 1.1 that output clears the controller, the instruction, MBIST_CTRL and ``tap_reset``'s flop asynchronously, so the TAP is in Test-Logic-Reset as soon as ``trst_n`` falls, with ``tck`` stopped too, and stays there for two rising edges after ``trst_n`` rises. A tester holds ``tms`` high for at least two cycles after releasing ``trst_n``, since those edges are not seen by the state machine. Release 1.0 reset these flops synchronously, at the first rising edge of ``tck`` with ``trst_n`` low.
 
 MBIST_STATUS captures the status only when the synchronized ``done`` is set and all zeros otherwise. ``done`` is set in the same core cycle as ``pass`` and one cycle after the last fail bit can change, and the synchronizer adds at least one TCK cycle, so every captured bit is stable. A new run clears ``done`` within three TCK cycles of the Update-DR that starts it. The shortest path from that Update-DR to a Capture-DR of MBIST_STATUS passes through an instruction scan and takes 11 TCK cycles, so a capture cannot meet the old ``done``.
 
