@@ -48,9 +48,10 @@ ECO_LOGS       = $(ECO_WORK)/logs/asap7/tre_slice/base
 ECO_FINAL_DEF  = $(ECO_RESULTS)/6_final.def
 ECO_FINAL_GDS  = $(ECO_RESULTS)/6_final.gds
 ECO_FIGURES    = $(ECO_WORK)/eco_figures.txt
+ECO_IMAGE      = $(ECO_WORK)/tre_slice_eco.png
 # Hold margin of the ECO's routed repair, above the worst excess of the
-# flow's extraction over sign-off's on the release-1.0 layout (9.2 ps, run
-# hold_03)
+# flow's extraction over sign-off's on the release-1.0 layout (9.17 ps at
+# one end, make hold-parasitics, run eco_01)
 ECO_HOLD_MARGIN   ?= 10
 ECO_REPAIR_ROUNDS ?= 3
 
@@ -168,8 +169,6 @@ eco-bench-signoff: $(ECO_SRC)/rtl.txt $(ECO_SRC)/tb.txt
 .PHONY: eco-bench-signoff
 
 # Picture of the ECO layout
-ECO_IMAGE = $(ECO_WORK)/tre_slice_eco.png
-
 $(ECO_IMAGE): $(ECO_FINAL_DEF) $(FLOW_ROOT)/flow/image.tcl $(FLOW_ROOT)/flow/image_scale.py
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_PNG=$(@:.png=_full.png) IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LEFS='$(FLOW_LEFS)' $(FLOW_PINNED) openroad -exit -no_init -no_splash $(FLOW_ROOT)/flow/image.tcl
