@@ -77,7 +77,7 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - prints the five worst setup paths at SS in ``func`` and ``bist`` and the five worst hold paths at FF in every mode of a whole sign-off run, for its run record. It judges no slack, and fails on a missing folder or report and on any line that it cannot place
      - a run folder that does not exist, and a ``func`` SS setup report cut inside its sixth path
 
-Release 1.1 runs the same checks on the ECO's layout (``make eco-own-checks``): the ``tap_reset`` run on the routed netlist, the reset check, BIST through the TAP, scan shift and capture from the ECO's own test description, the IR check, the SLVT share, the floorplan and scan check on the routed DEF, the view checks, the hold reports, the equivalence of the routed netlist with the patched RTL and the worst paths of the ECO's sign-off run. The chains of the ECO's layout are traced by a patched copy of the tracer that knows the scan multiplexers of the new flops. It was seen to fail on the first ECO layout, where a hold buffer stood between a multiplexer and its flop (chain 0 not traced).
+Release 1.1 runs the same checks on the ECO's layout (``make eco-own-checks``): the ``tap_reset`` run on the routed netlist, the reset check, BIST through the TAP, scan shift and capture from the ECO's own test description, the IR check, the SLVT share, the floorplan and scan check on the routed DEF, the view checks, the hold reports, the equivalence of the routed netlist with the patched RTL and the worst paths of the ECO's sign-off run. The chains of the ECO's layout are traced by a patched copy of the tracer that knows the scan multiplexers of the new flops. It was seen to fail on the first ECO layout, where a hold buffer stood between a multiplexer and its flop (chain 0 not traced), and the floorplan check of the ECO failed once with the eleven new flops counted as registers off the chains, before its patched copy learned their multiplexers (run eco_01).
 
 The netlist runs read the chains and the TAP instructions from the test description (``tre_slice_test.json``), through includes that ``scripts/test_description_svh.py`` writes for each testbench, so they prove the file that is handed over. The bad inputs of the last three rows are made from the routed netlist and the test description as follows, each then run with the target's ``SCAN_NETLIST``, ``TEST_DESCRIPTION`` or ``BIST_TAP_MODELS`` pointing at the copy.
 
