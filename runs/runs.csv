@@ -36,3 +36,4 @@ tap_trst_01,2026-12-21,30216df,testbench,,,,,,,,tap_reset with tck stopped: BENC
 eco_01,2026-12-21,b99d942,ECO and sign-off,0.068,0.000,0.008,,0,9502.1,62777,TAP reset ECO on the release-1.0 routed database in the working build: 78 cells added; 46 removed; 0 moved; 0 resized; 142 nets rerouted; SIGNOFF PASS with 30 checks passed (--record); own checks pass but the floorplan check (fixed by the chain scripts patch); tap_reset passes on the routed netlist; routed netlist equivalent to the patched RTL
 full8,2026-12-21,746f065,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signoff of release 1.1 from a clean checkout inside the project's parent with build/ empty: release-1.0 DEF identical to full6; ECO DEF identical to eco_01; SIGNOFF PASS with 31 checks passed (lock; frozen; goals; faults; record included); own checks of the ECO pass: tap_reset on the routed netlist; reset X; BIST through the TAP 3992 cycles; scan shift 769 to 774; capture 0 mismatches 0 unknown; IR 1.20%; SLVT 3.5%; floorplan; views within 1.19 ps; equivalence; 45 min
 rel3,2026-12-21,746f065,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full8: SIGNOFF PASS with 31 checks passed; nothing open; 25 min; a first attempt was killed for lack of memory during drc
+ci6,2026-12-21,f913131,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME and the machine otherwise idle: make test passes in 7 min; mutants 29 of 30; the ECO's design description and patched testbench pass; placed netlist equivalent
