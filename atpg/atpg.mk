@@ -1,0 +1,111 @@
+# Stuck-at pattern generation: engine, netlist model, local redundancy, pattern run and self-tests
+# Included by the top Makefile and run from the repository root.
+
+ATPG_NETLIST ?= build/eco/views/tre_slice.v
+ATPG_TEST_DESCRIPTION ?= build/eco/views/tre_slice_test.json
+
+# Runs repeat exactly only at a fixed seed and thread count, so both are pinned here
+ATPG_SEED := 1
+ATPG_THREADS ?= 8
+ATPG_CPUS ?= 4-11
+ATPG_PIN = taskset -c $(ATPG_CPUS)
+
+# Targets the generator may take in all; the fill and fault dropping leave fewer than this on the
+# release's netlist, and any target left untried is written as not detected
+ATPG_BUDGET := 24000
+
+ATPG_BIN_DIR := build/atpg/bin
+ATPG_MODEL_DIR := build/atpg/model
+ATPG_REDUNDANCY_DIR := build/atpg/redundancy
+ATPG_PATTERN_DIR := build/atpg/patterns
+ATPG_FAULTS := $(ATPG_REDUNDANCY_DIR)/faults.txt
+
+ATPG_ENGINE := $(ATPG_BIN_DIR)/tre_atpg
+ATPG_SOLVER := $(ATPG_BIN_DIR)/tre_atpg_sat
+ATPG_CXX := g++ -O2 -std=c++17 -pthread
+ATPG_HEADERS := $(wildcard atpg/engine/*.h)
+ATPG_SIM_SOURCES := atpg/engine/model.cpp atpg/engine/sim.cpp atpg/engine/sim_capture.cpp atpg/engine/sim_shift.cpp
+ATPG_MODEL_SCRIPTS := atpg/netlist_model.py atpg/verilog_read.py atpg/three_valued.py atpg/fault_list.py \
+	atpg/clock_grade.py
+
+# Engine
+$(ATPG_ENGINE): atpg/engine/main.cpp $(ATPG_SIM_SOURCES) $(ATPG_HEADERS)
+	@mkdir -p $(dir $@)
+	$(ATPG_CXX) -o $@ atpg/engine/main.cpp $(ATPG_SIM_SOURCES)
+
+$(ATPG_SOLVER): atpg/engine/sat_main.cpp atpg/engine/sat_cli.cpp atpg/engine/sat.cpp $(ATPG_SIM_SOURCES) \
+		$(ATPG_HEADERS)
+	@mkdir -p $(dir $@)
+	$(ATPG_CXX) -o $@ atpg/engine/sat_main.cpp atpg/engine/sat_cli.cpp atpg/engine/sat.cpp $(ATPG_SIM_SOURCES) -lz3
+
+atpg-bin: $(ATPG_ENGINE) $(ATPG_SOLVER)
+
+# Netlist model and fault list. The model goes to a scratch folder first, so a failed
+# run never leaves a partial model that looks up to date.
+$(ATPG_MODEL_DIR)/model.txt: $(ATPG_NETLIST) $(ATPG_TEST_DESCRIPTION) $(CELL_MODELS) $(ATPG_MODEL_SCRIPTS)
+	rm -rf $(ATPG_MODEL_DIR).part
+	$(ATPG_PIN) python3 atpg/netlist_model.py --netlist $(ATPG_NETLIST) --cells $(CELL_MODELS) \
+		--test-description $(ATPG_TEST_DESCRIPTION) --out $(ATPG_MODEL_DIR).part
+	rm -rf $(ATPG_MODEL_DIR)
+	mv $(ATPG_MODEL_DIR).part $(ATPG_MODEL_DIR)
+
+$(ATPG_MODEL_DIR)/faults.txt $(ATPG_MODEL_DIR)/clock_faults.txt $(ATPG_MODEL_DIR)/summary.txt: \
+		$(ATPG_MODEL_DIR)/model.txt
+	@test -f $@
+
+atpg-model: $(ATPG_MODEL_DIR)/model.txt
+
+# Input-pin faults that the cell's own function hides
+$(ATPG_FAULTS): $(ATPG_MODEL_DIR)/model.txt $(ATPG_MODEL_DIR)/faults.txt atpg/local_redundancy.py
+	@mkdir -p $(ATPG_REDUNDANCY_DIR)
+	$(ATPG_PIN) python3 atpg/local_redundancy.py --model $(ATPG_MODEL_DIR)/model.txt \
+		--faults $(ATPG_MODEL_DIR)/faults.txt --out $@.part > $(ATPG_REDUNDANCY_DIR)/log.txt
+	@cat $(ATPG_REDUNDANCY_DIR)/log.txt
+	mv $@.part $@
+
+atpg-redundancy: $(ATPG_FAULTS)
+
+# Pattern run. Status is written last, so it stands for the whole run.
+$(ATPG_PATTERN_DIR)/status.txt: $(ATPG_MODEL_DIR)/model.txt $(ATPG_FAULTS) $(ATPG_MODEL_DIR)/clock_faults.txt \
+		$(ATPG_TEST_DESCRIPTION) $(ATPG_ENGINE) $(ATPG_SOLVER) atpg/run_patterns.py
+	rm -f $(ATPG_PATTERN_DIR)/status.txt $(ATPG_PATTERN_DIR)/patterns.txt
+	$(ATPG_PIN) python3 atpg/run_patterns.py --model-dir $(ATPG_MODEL_DIR) --faults $(ATPG_FAULTS) \
+		--bin-dir $(ATPG_BIN_DIR) --test-description $(ATPG_TEST_DESCRIPTION) --out $(ATPG_PATTERN_DIR) \
+		--seed $(ATPG_SEED) --threads $(ATPG_THREADS) --budget $(ATPG_BUDGET) \
+		|| { rm -f $(ATPG_PATTERN_DIR)/status.txt $(ATPG_PATTERN_DIR)/patterns.txt; exit 1; }
+
+$(ATPG_PATTERN_DIR)/patterns.txt $(ATPG_PATTERN_DIR)/run.log: $(ATPG_PATTERN_DIR)/status.txt
+	@test -f $@
+
+atpg-patterns: $(ATPG_PATTERN_DIR)/status.txt
+
+# Self-tests on small circuits with known answers. The bad cases must fail, among them a
+# pattern run given a detected fault marked redundant.
+ATPG_TEST_DIR := build/atpg/selftest
+
+atpg-test: $(ATPG_ENGINE) $(ATPG_SOLVER) build/cells/asap7_R.v
+	@mkdir -p $(ATPG_TEST_DIR)
+	python3 atpg/tests/run_engine_tests.py --bin $(ATPG_ENGINE)
+	python3 atpg/tests/run_engine_tests.py --bin $(ATPG_ENGINE) --cases atpg/tests/engine/bad_full_adder --expect-fail
+	python3 atpg/tests/run_sat_tests.py --tool $(ATPG_SOLVER) --out $(ATPG_TEST_DIR)/sat
+	! python3 atpg/tests/run_sat_tests.py --tool $(ATPG_SOLVER) --cases atpg/tests/sat_wrong \
+		--out $(ATPG_TEST_DIR)/sat_wrong > $(ATPG_TEST_DIR)/sat_wrong.log 2>&1
+	grep -q "fault 5: pattern 0 does not detect it" $(ATPG_TEST_DIR)/sat_wrong.log
+	grep -q "fault 0: generator says RE, expected SAT" $(ATPG_TEST_DIR)/sat_wrong.log
+	@tail -1 $(ATPG_TEST_DIR)/sat_wrong.log
+	python3 atpg/tests/run_circuit_tests.py --engine $(ATPG_BIN_DIR) --cells build/cells/asap7_R.v \
+		--out $(ATPG_TEST_DIR)/circuits
+	! python3 atpg/tests/run_circuit_tests.py --engine $(ATPG_BIN_DIR) --cells build/cells/asap7_R.v \
+		--out $(ATPG_TEST_DIR)/circuits_wrong --wrong-answer > $(ATPG_TEST_DIR)/circuits_wrong.log 2>&1
+	grep -q "^DISAGREE c17 generator" $(ATPG_TEST_DIR)/circuits_wrong.log
+	@tail -1 $(ATPG_TEST_DIR)/circuits_wrong.log
+	awk '!done && $$1 == "fault" && "rep=" $$2 == $$6 && $$7 == "class=-" \
+		{ sub(/class=-/, "class=redundant:selftest"); done = 1 } { print }' \
+		$(ATPG_TEST_DIR)/circuits/c17/model/faults.txt > $(ATPG_TEST_DIR)/c17_false_redundant.txt
+	! python3 atpg/run_patterns.py --model-dir $(ATPG_TEST_DIR)/circuits/c17/model \
+		--faults $(ATPG_TEST_DIR)/c17_false_redundant.txt --bin-dir $(ATPG_BIN_DIR) \
+		--test-description atpg/tests/circuits/c17.json --out $(ATPG_TEST_DIR)/c17_false_redundant --threads 1 \
+		> $(ATPG_TEST_DIR)/c17_false_redundant.log 2>&1
+	grep "FAILED: 1 faults proved redundant are detected" $(ATPG_TEST_DIR)/c17_false_redundant.log
+
+.PHONY: atpg-bin atpg-model atpg-redundancy atpg-patterns atpg-test

@@ -1,0 +1,927 @@
+#include "sim.h"
+
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <climits>
+#include <functional>
+#include <numeric>
+#include <thread>
+#include <tuple>
+
+namespace tre {
+
+// A chain shorter than the longest takes 0 in its first cycles of each load, and 0 again during the
+// final unload, so that its cells see what the tester applies
+int IntegrityStimulus::scan_in_bit(int chain_length, int cycle) const
+{
+    static const int stream[4] = {0, 0, 1, 1};
+    int phase = cycle / chain_cycles;
+    int shift = cycle % chain_cycles;
+    if (phase > 1 || shift < chain_cycles - chain_length)
+        return 0;
+    return phase == 0 ? stream[shift % 4] : 1 - stream[shift % 4];
+}
+
+namespace {
+
+struct Force {
+    uint64_t mask;
+    uint64_t one;
+};
+
+inline void apply(Word3& value, const Force& force)
+{
+    value.one = (value.one & ~force.mask) | (force.one & force.mask);
+    value.zero = (value.zero & ~force.mask) | (~force.one & force.mask);
+}
+
+struct Step {
+    int output;
+    Op op;
+    int force;
+    int first;
+    int count;
+};
+
+struct Latch {
+    int state;
+    int next;
+    int force;
+    int node;
+    uint64_t invert;
+};
+
+struct Tap {
+    int node;
+    bool invert;
+};
+
+// Shift-mode constants and simplified fanins of the fault-free design, shared by every runner
+struct ShiftBase {
+    bool plain = false;
+    std::vector<int> rank;
+    std::vector<Word3> constants;
+    std::vector<int> alias;
+    std::vector<int> reduced_begin;
+    std::vector<int> reduced_end;
+    std::vector<int> reduced_ids;
+};
+
+// Shift-mode machine for up to 64 copies of the design, each with its own stuck nodes. Only the
+// nodes that can still change and reach a scan output are kept, renumbered densely so that a cycle
+// stays in cache. Constants and fanins are those of the shared fault-free base, redone only in the
+// fanout of the stuck nodes.
+class ShiftRunner {
+public:
+    ShiftRunner(const Machine& machine, const ShiftBase& base)
+        : machine(machine), model(machine.model), base(base), rank(base.rank)
+    {
+        int count = model.node_count();
+        force_of.assign(count, -1);
+        stamp.assign(count, 0);
+        queued.assign(count, 0);
+        changed.assign(count, 0);
+        constants = base.constants;
+        alias = base.alias;
+        reduced_begin = base.reduced_begin;
+        reduced_end = base.reduced_end;
+        local_of.assign(count, -1);
+        buckets.resize(model.max_level + 1);
+    }
+
+    // Constant analysis with scan_in and every state X, so whatever is known here holds in every cycle
+    void start(const std::vector<std::pair<int, Force>>& stuck)
+    {
+        restore_simplified();
+        for (int node : constant_touched)
+            constants[node] = base.constants[node];
+        constant_touched.clear();
+        for (int node : forced_nodes)
+            force_of[node] = -1;
+        forced_nodes.clear();
+        forces.clear();
+        for (auto& entry : stuck) {
+            int node = entry.first;
+            if (force_of[node] < 0) {
+                force_of[node] = int(forces.size());
+                forces.push_back({0, 0});
+                forced_nodes.push_back(node);
+            }
+            Force& force = forces[force_of[node]];
+            force.mask |= entry.second.mask;
+            force.one |= entry.second.one & entry.second.mask;
+        }
+
+        next_epoch();
+        for (int node : forced_nodes)
+            schedule(node);
+        drain([&](int node) {
+            Word3 value = is_gate(model.op[node]) ? eval_word(model.op[node], model.fanins(node), constants.data())
+                                                 : base.constants[node];
+            if (force_of[node] >= 0)
+                apply(value, forces[force_of[node]]);
+            if (value == constants[node])
+                return;
+            constants[node] = value;
+            constant_touched.push_back(node);
+            for (int fanout : model.fanouts(node))
+                schedule(fanout);
+        });
+
+        for (int node : global_of)
+            local_of[node] = -1;
+        global_of.clear();
+        values.clear();
+        latches.clear();
+        delayed_of_latch.clear();
+    }
+
+    // Builds the cycle program for the copies in live. Copies outside it may hold any value later.
+    void prepare(uint64_t live, bool every_flop)
+    {
+        live_mask = live;
+
+        // States carried over from the previous program
+        std::vector<std::pair<int, Word3>> carried;
+        for (auto& latch : latches)
+            carried.push_back({latch.node, state_value(latch.state)});
+        for (int node : global_of)
+            local_of[node] = -1;
+        global_of.clear();
+
+        // Simplified fanins again where constants, forces or fanins differ from the base
+        restore_simplified();
+        next_epoch();
+        uint32_t seed_epoch = epoch;
+        for (int node : constant_touched)
+            schedule(node);
+        for (int node : forced_nodes)
+            schedule(node);
+        drain([&](int node) {
+            simplify(node);
+            bool differs = is_seed(node);
+            differs = differs || alias[node] != base.alias[node] || !same_reduced(node);
+            differs = differs || (alias[node] != node && changed[alias[node]] == seed_epoch);
+            if (alias[node] != base.alias[node] || reduced_begin[node] != base.reduced_begin[node] ||
+                reduced_end[node] != base.reduced_end[node])
+                simplified_touched.push_back(node);
+            if (!differs)
+                return;
+            changed[node] = seed_epoch;
+            for (int fanout : model.fanouts(node))
+                schedule(fanout);
+        });
+
+        if (++trace_epoch == 0) {
+            std::fill(stamp.begin(), stamp.end(), 0);
+            trace_epoch = 1;
+        }
+        std::vector<int> gates, states, scan_ins;
+        std::vector<int> stack;
+        for (int node : machine.scan_out_of_chain)
+            stack.push_back(tap(node).node);
+        if (every_flop)
+            for (auto& flop : model.flops)
+                stack.push_back(flop.state);
+        while (!stack.empty()) {
+            int node = stack.back();
+            stack.pop_back();
+            if (stamp[node] == trace_epoch)
+                continue;
+            stamp[node] = trace_epoch;
+            if (fixed(node) && !base.plain)
+                continue;
+            Op op = model.op[node];
+            if (is_gate(op)) {
+                gates.push_back(node);
+                for (int fanin : reduced(node))
+                    stack.push_back(fanin);
+            } else if (model.flop_of_state[node] >= 0) {
+                // Flops outside the chains that the model writer settled into constants start at X
+                // here like every other flop and settle as the shift runs
+                states.push_back(node);
+                stack.push_back(tap(model.flops[model.flop_of_state[node]].next).node);
+            } else if (op == Op::Input && model.inputs[model.input_of_node[node]].role == Role::ScanIn) {
+                scan_ins.push_back(node);
+            }
+        }
+
+        // Level order with like gates together, which keeps the branches in the cycle loop predictable
+        auto key = [&](int node) {
+            return std::make_tuple(model.level[node], model.op[node], reduced(node).size(), rank[node]);
+        };
+        std::sort(gates.begin(), gates.end(), [&](int a, int b) { return key(a) < key(b); });
+        std::sort(states.begin(), states.end());
+
+        // Dense numbering: sources first, then gates in evaluation order
+        values.clear();
+        auto local = [&](int node) {
+            if (local_of[node] < 0) {
+                local_of[node] = int(global_of.size());
+                global_of.push_back(node);
+                values.push_back(constants[node]);
+            }
+            return local_of[node];
+        };
+        for (int node : states)
+            local(node);
+        for (int node : scan_ins)
+            local(node);
+        for (int node : gates)
+            local(node);
+        steps.clear();
+        fanins.clear();
+        for (int node : gates) {
+            Step step{local_of[node], model.op[node], force_of[node], int(fanins.size()), 0};
+            for (int fanin : reduced(node))
+                fanins.push_back(local(fanin));
+            step.count = int(fanins.size()) - step.first;
+            steps.push_back(step);
+        }
+        inputs.clear();
+        for (int node : scan_ins)
+            inputs.push_back({local_of[node], force_of[node], chain_of_scan_in(node)});
+        latches.clear();
+        for (int node : states) {
+            Tap next = tap(model.flops[model.flop_of_state[node]].next);
+            latches.push_back({local_of[node], local(next.node), force_of[node], node, next.invert ? all_bits : 0});
+        }
+        outputs.clear();
+        for (int node : machine.scan_out_of_chain) {
+            Tap out = tap(node);
+            outputs.push_back({local(out.node), out.invert});
+        }
+
+        // A state the previous program did not latch restarts at X, which can only hide a difference
+        for (auto& entry : carried)
+            if (local_of[entry.first] >= 0)
+                values[local_of[entry.first]] = entry.second;
+        build_delay_lines(int(states.size()));
+    }
+
+    void cycle(const IntegrityStimulus& stimulus, int cycle)
+    {
+        for (auto& input : inputs) {
+            Word3& value = values[input.local];
+            value = word_of(stimulus.scan_in_bit(model.chain_length(input.chain), cycle));
+            if (input.force >= 0)
+                apply(value, forces[input.force]);
+        }
+        Word3* value = values.data();
+        const int* list = fanins.data();
+        for (const Step& step : steps) {
+            const int* in = list + step.first;
+            Word3 result;
+            switch (step.op) {
+            case Op::Buf:
+                result = value[in[0]];
+                break;
+            case Op::Not:
+                result = {value[in[0]].zero, value[in[0]].one};
+                break;
+            case Op::And:
+            case Op::Nand:
+                result = {all_bits, 0};
+                for (int i = 0; i < step.count; ++i) {
+                    result.one &= value[in[i]].one;
+                    result.zero |= value[in[i]].zero;
+                }
+                if (step.op == Op::Nand)
+                    result = {result.zero, result.one};
+                break;
+            case Op::Or:
+            case Op::Nor:
+                result = {0, all_bits};
+                for (int i = 0; i < step.count; ++i) {
+                    result.one |= value[in[i]].one;
+                    result.zero &= value[in[i]].zero;
+                }
+                if (step.op == Op::Nor)
+                    result = {result.zero, result.one};
+                break;
+            default: {
+                result = value[in[0]];
+                for (int i = 1; i < step.count; ++i) {
+                    const Word3& next = value[in[i]];
+                    Word3 mixed{(result.one & next.zero) | (result.zero & next.one),
+                                (result.one & next.one) | (result.zero & next.zero)};
+                    result = mixed;
+                }
+                if (step.op == Op::Xnor)
+                    result = {result.zero, result.one};
+                break;
+            }
+            }
+            if (step.force >= 0)
+                apply(result, forces[step.force]);
+            value[step.output] = result;
+        }
+    }
+
+    // Only heads are latched, and a cell fed straight from another cell reads its head's history.
+    // Inversion is branch-free, since Q and QN cells alternate at random along a chain.
+    void latch()
+    {
+        for (size_t i = 0; i < heads.size(); ++i) {
+            const Latch& latch = latches[heads[i]];
+            const Word3& next = values[latch.next];
+            uint64_t swap = latch.invert;
+            latched[i] = {(next.one & ~swap) | (next.zero & swap), (next.zero & ~swap) | (next.one & swap)};
+        }
+        ++tick;
+        for (size_t i = 0; i < heads.size(); ++i) {
+            const Latch& latch = latches[heads[i]];
+            Word3& value = values[latch.state];
+            value = latched[i];
+            if (latch.force >= 0)
+                apply(value, forces[latch.force]);
+            if (history_mask[i] >= 0)
+                history[history_offset[i] + (tick & history_mask[i])] = value;
+        }
+        for (const Delayed& cell : read_cells)
+            values[cell.state] = delayed_value(cell);
+    }
+
+    Word3 output(int chain) const
+    {
+        const Word3& out = values[outputs[chain].node];
+        return outputs[chain].invert ? Word3{out.zero, out.one} : out;
+    }
+    Word3 node_value(int node) const
+    {
+        if (local_of[node] < 0)
+            return constants[node];
+        return state_value(local_of[node]);
+    }
+    int program_size() const { return int(steps.size()); }
+
+    // Fanins with identity constants removed, every fanin replaced by the node it equals, and terms
+    // absorbed (x | x&y = x and x & (x|y) = x, which hold in three values too). The scan mux and the
+    // clock-enable consensus terms read the functional D input even with scan_en at 1, and without
+    // this every shift cycle would evaluate the whole design.
+    void simplify(int node)
+    {
+        alias[node] = node;
+        reduced_begin[node] = reduced_end[node] = 0;
+        Op op = model.op[node];
+        if (base.plain && is_gate(op)) {
+            reduced_begin[node] = -int(extension.size()) - 1;
+            extension.insert(extension.end(), model.fanins(node).begin(), model.fanins(node).end());
+            reduced_end[node] = -int(extension.size()) - 1;
+            return;
+        }
+        if (!is_gate(op) || fixed(node))
+            return;
+        bool forced = force_of[node] >= 0;
+        bool conjunction = op == Op::And || op == Op::Nand;
+        bool disjunction = op == Op::Or || op == Op::Nor;
+        members.clear();
+        for (int fanin : model.fanins(node)) {
+            if ((conjunction && fixed_one(fanin)) || (disjunction && fixed_zero(fanin)))
+                continue;
+            int target = alias[fanin];
+            if ((conjunction || disjunction) && std::find(members.begin(), members.end(), target) != members.end())
+                continue;
+            members.push_back(target);
+        }
+        if ((conjunction || disjunction) && members.size() > 1) {
+            Op inner = conjunction ? Op::Or : Op::And;
+            for (size_t i = 0; i < members.size();) {
+                int term = members[i];
+                bool absorbed = false;
+                if (model.op[term] == inner && force_of[term] < 0 && !fixed(term))
+                    for (int literal : reduced(term))
+                        for (size_t j = 0; j < members.size() && !absorbed; ++j)
+                            absorbed = j != i && members[j] == literal;
+                if (absorbed)
+                    members.erase(members.begin() + i);
+                else
+                    ++i;
+            }
+        }
+        if (!forced && members.size() == 1 && (op == Op::Buf || op == Op::And || op == Op::Or)) {
+            alias[node] = members[0];
+            return;
+        }
+        reduced_begin[node] = -int(extension.size()) - 1;
+        extension.insert(extension.end(), members.begin(), members.end());
+        reduced_end[node] = -int(extension.size()) - 1;
+    }
+
+    // The fault-free base: a full pass in topological order
+    static ShiftBase build_base(const Machine& machine, bool plain)
+    {
+        const Model& model = machine.model;
+        ShiftBase base;
+        base.plain = plain;
+        base.rank.resize(model.node_count());
+        for (size_t i = 0; i < model.order.size(); ++i)
+            base.rank[model.order[i]] = int(i);
+        machine.shift_sources(base.constants);
+        machine.eval_gates(base.constants);
+        base.alias.resize(model.node_count());
+        for (int node = 0; node < model.node_count(); ++node)
+            base.alias[node] = node;
+        base.reduced_begin.assign(model.node_count(), 0);
+        base.reduced_end.assign(model.node_count(), 0);
+
+        ShiftRunner runner(machine, base);
+        for (int node : model.order)
+            runner.simplify(node);
+        base.alias = runner.alias;
+        base.reduced_ids = runner.extension;
+        for (int node = 0; node < model.node_count(); ++node) {
+            base.reduced_begin[node] = -runner.reduced_begin[node] - 1;
+            base.reduced_end[node] = -runner.reduced_end[node] - 1;
+            if (runner.reduced_begin[node] == 0)
+                base.reduced_begin[node] = base.reduced_end[node] = 0;
+        }
+        return base;
+    }
+
+private:
+    bool fixed(int node) const
+    {
+        return ((constants[node].one | constants[node].zero) & live_mask) == live_mask;
+    }
+    bool fixed_one(int node) const { return (constants[node].one & live_mask) == live_mask; }
+    bool fixed_zero(int node) const { return (constants[node].zero & live_mask) == live_mask; }
+
+    // Lists of the base are kept at offsets from 0, and lists made for this word at -1 - offset
+    IdRange reduced(int node) const
+    {
+        int first = reduced_begin[node], last = reduced_end[node];
+        if (first >= 0)
+            return {base.reduced_ids.data() + first, base.reduced_ids.data() + last};
+        return {extension.data() + (-first - 1), extension.data() + (-last - 1)};
+    }
+    bool same_reduced(int node) const
+    {
+        IdRange mine = reduced(node);
+        IdRange theirs{base.reduced_ids.data() + base.reduced_begin[node],
+                       base.reduced_ids.data() + base.reduced_end[node]};
+        return std::equal(mine.begin(), mine.end(), theirs.begin(), theirs.end());
+    }
+    // Inverters in front of a flop or a scan output are read through, since the scan path of
+    // every QN cell has one and they would make up most of a cycle
+    Tap tap(int node) const
+    {
+        Tap result{alias[node], false};
+        while (!base.plain && model.op[result.node] == Op::Not && force_of[result.node] < 0 && !fixed(result.node)) {
+            result.node = reduced(result.node)[0];
+            result.invert = !result.invert;
+        }
+        return result;
+    }
+
+    bool is_seed(int node) const
+    {
+        return force_of[node] >= 0 || constants[node] != base.constants[node];
+    }
+
+    void restore_simplified()
+    {
+        for (int node : simplified_touched) {
+            alias[node] = base.alias[node];
+            reduced_begin[node] = base.reduced_begin[node];
+            reduced_end[node] = base.reduced_end[node];
+        }
+        simplified_touched.clear();
+        extension.clear();
+    }
+
+    void next_epoch()
+    {
+        if (++epoch == 0) {
+            std::fill(queued.begin(), queued.end(), 0);
+            std::fill(changed.begin(), changed.end(), 0);
+            epoch = 1;
+        }
+    }
+    void schedule(int node)
+    {
+        if (queued[node] == epoch)
+            return;
+        queued[node] = epoch;
+        int level = model.level[node];
+        buckets[level].push_back(node);
+        low = std::min(low, level);
+        high = std::max(high, level);
+    }
+    template <typename Visit>
+    void drain(Visit visit)
+    {
+        for (int level = low; level <= high; ++level) {
+            auto& bucket = buckets[level];
+            for (size_t k = 0; k < bucket.size(); ++k)
+                visit(bucket[k]);
+            bucket.clear();
+        }
+        low = model.max_level + 1;
+        high = -1;
+    }
+
+    const Machine& machine;
+    const Model& model;
+    const ShiftBase& base;
+    const std::vector<int>& rank;
+    uint64_t live_mask = all_bits;
+
+    std::vector<int> force_of;
+    std::vector<int> forced_nodes;
+    std::vector<Force> forces;
+    std::vector<Word3> constants;
+    std::vector<int> constant_touched;
+    std::vector<uint32_t> queued;
+    std::vector<uint32_t> changed;
+    uint32_t epoch = 0;
+    std::vector<std::vector<int>> buckets;
+    int low = 1 << 30;
+    int high = -1;
+    std::vector<uint32_t> stamp;
+    uint32_t trace_epoch = 0;
+
+    std::vector<int> alias;
+    std::vector<int> reduced_begin;
+    std::vector<int> reduced_end;
+    std::vector<int> extension;
+    std::vector<int> simplified_touched;
+    std::vector<int> members;
+
+    std::vector<int> local_of;
+    std::vector<int> global_of;
+    std::vector<Word3> values;
+    std::vector<Step> steps;
+    std::vector<int> fanins;
+    struct ScanInput {
+        int local;
+        int force;
+        int chain;
+    };
+    std::vector<ScanInput> inputs;
+
+    int chain_of_scan_in(int node) const
+    {
+        for (int c = 0; c < model.chain_count(); ++c)
+            if (machine.scan_in_of_chain[c] == node)
+                return c;
+        throw LoadError("scan input node " + std::to_string(node) + " belongs to no chain");
+    }
+    std::vector<Latch> latches;
+    std::vector<Word3> latched;
+
+    struct Delayed {
+        int state;
+        int head;
+        int delay;
+        uint64_t invert;
+    };
+    std::vector<int> heads;
+    std::vector<int> head_of_latch;
+    std::vector<Delayed> delayed;
+    std::vector<int> delayed_of_latch;
+    std::vector<Delayed> read_cells;
+    std::vector<int> history_offset;
+    std::vector<int> history_mask;
+    std::vector<Word3> history;
+    long long tick = 0;
+
+    Word3 delayed_value(const Delayed& cell) const
+    {
+        const Word3& past = history[history_offset[cell.head] + ((tick - cell.delay) & history_mask[cell.head])];
+        uint64_t swap = cell.invert;
+        return {(past.one & ~swap) | (past.zero & swap), (past.zero & ~swap) | (past.one & swap)};
+    }
+
+    // Local ids of states come first, in latch order
+    Word3 state_value(int local) const
+    {
+        if (local < int(delayed_of_latch.size()) && delayed_of_latch[local] >= 0)
+            return delayed_value(delayed[delayed_of_latch[local]]);
+        return values[local];
+    }
+
+    // A cell whose next value is another cell's state, with nothing but inverters between, holds that
+    // cell's value of one cycle before. Most of a chain is like this, so each run of such cells keeps
+    // the history of the cell at its head and is never latched itself.
+    void build_delay_lines(int state_count)
+    {
+        int count = int(latches.size());
+        std::vector<int> feed(count, -1);
+        for (int i = 0; i < count; ++i)
+            if (latches[i].force < 0 && latches[i].next < state_count)
+                feed[i] = latches[i].next;
+
+        // Head, delay and inversion of each fed cell, by walking its feed to a head
+        std::vector<int> head(count, -2), delay(count, 0);
+        std::vector<uint64_t> invert(count, 0);
+        std::vector<int> path;
+        for (int i = 0; i < count; ++i) {
+            path.clear();
+            int at = i;
+            while (head[at] == -2 && feed[at] >= 0) {
+                head[at] = -3;
+                path.push_back(at);
+                at = feed[at];
+            }
+            if (head[at] == -3) {
+                // A ring of plain cells has no head, so every cell in it is latched
+                for (int member : path) {
+                    feed[member] = -1;
+                    head[member] = member;
+                }
+                continue;
+            }
+            if (head[at] == -2)
+                head[at] = at;
+            for (auto step = path.rbegin(); step != path.rend(); ++step) {
+                int member = *step, from = feed[member];
+                head[member] = head[from];
+                delay[member] = delay[from] + 1;
+                invert[member] = invert[from] ^ latches[member].invert;
+            }
+        }
+
+        heads.clear();
+        head_of_latch.assign(count, -1);
+        for (int i = 0; i < count; ++i)
+            if (head[i] == i) {
+                head_of_latch[i] = int(heads.size());
+                heads.push_back(i);
+            }
+        latched.resize(heads.size());
+
+        std::vector<int> longest(heads.size(), -1);
+        for (int i = 0; i < count; ++i)
+            if (head[i] != i)
+                longest[head_of_latch[head[i]]] = std::max(longest[head_of_latch[head[i]]], delay[i]);
+        history_offset.assign(heads.size(), 0);
+        history_mask.assign(heads.size(), -1);
+        int total = 0;
+        for (size_t h = 0; h < heads.size(); ++h) {
+            if (longest[h] < 0)
+                continue;
+            int size = 1;
+            while (size < longest[h] + 1)
+                size <<= 1;
+            history_offset[h] = total;
+            history_mask[h] = size - 1;
+            total += size;
+        }
+        history.assign(total, Word3{});
+
+        // Histories start from the values the cells hold now
+        tick = 0;
+        delayed.clear();
+        delayed_of_latch.assign(count, -1);
+        for (int i = 0; i < count; ++i) {
+            int h = head_of_latch[head[i]];
+            if (history_mask[h] < 0)
+                continue;
+            Word3 value = values[latches[i].state];
+            uint64_t swap = invert[i];
+            history[history_offset[h] + ((-delay[i]) & history_mask[h])] = {
+                (value.one & ~swap) | (value.zero & swap), (value.zero & ~swap) | (value.one & swap)};
+            if (head[i] != i) {
+                delayed_of_latch[i] = int(delayed.size());
+                delayed.push_back({latches[i].state, h, delay[i], invert[i]});
+            }
+        }
+
+        // Cells that gates, outputs or heads read are copied out every cycle
+        std::vector<uint8_t> read(count, 0);
+        for (int fanin : fanins)
+            if (fanin < count)
+                read[fanin] = 1;
+        for (auto& out : outputs)
+            if (out.node < count)
+                read[out.node] = 1;
+        for (int h : heads)
+            if (latches[h].next < count)
+                read[latches[h].next] = 1;
+        read_cells.clear();
+        for (int i = 0; i < count; ++i)
+            if (read[i] && delayed_of_latch[i] >= 0)
+                read_cells.push_back(delayed[delayed_of_latch[i]]);
+    }
+    std::vector<Tap> outputs;
+};
+
+}  // namespace
+
+std::vector<Pattern> integrity_patterns(const Machine& machine)
+{
+    const Model& model = machine.model;
+    ShiftBase base = ShiftRunner::build_base(machine, false);
+    ShiftRunner runner(machine, base);
+    runner.start({});
+    runner.prepare(all_bits, true);
+    IntegrityStimulus stimulus{model.max_chain_length()};
+
+    std::vector<Pattern> patterns(2);
+    for (int cycle = 0; cycle < 2 * stimulus.chain_cycles; ++cycle) {
+        runner.cycle(stimulus, cycle);
+        runner.latch();
+        if ((cycle + 1) % stimulus.chain_cycles)
+            continue;
+        Pattern& pattern = patterns[cycle / stimulus.chain_cycles];
+        pattern.number = cycle / stimulus.chain_cycles;
+        pattern.kind = "integrity";
+        pattern.load.resize(model.chain_count());
+        for (int c = 0; c < model.chain_count(); ++c) {
+            auto& load = pattern.load[c];
+            load.assign(model.chain_length(c), VX);
+            for (int p = 0; p < model.chain_length(c); ++p) {
+                const Flop& flop = model.flops[model.chains[c][p]];
+                Word3 state = runner.node_value(flop.state);
+                if (state.one & 1)
+                    load[p] = int8_t(1 ^ int(flop.held));
+                else if (state.zero & 1)
+                    load[p] = int8_t(0 ^ int(flop.held));
+                else
+                    throw LoadError("integrity load leaves " + flop.instance + " unknown");
+            }
+        }
+        pattern.unload = pattern.load;
+    }
+    return patterns;
+}
+
+std::vector<SerialResult> serial_simulate(const Machine& machine, const std::vector<int>& fault_ids, int threads,
+                                          SerialStats& stats, bool plain)
+{
+    auto start_time = std::chrono::steady_clock::now();
+    const Model& model = machine.model;
+    ShiftBase base = ShiftRunner::build_base(machine, plain);
+    const std::vector<int>& rank = base.rank;
+    IntegrityStimulus stimulus{model.max_chain_length()};
+    for (int id : fault_ids)
+        if (model.fault(id).node < 0)
+            throw LoadError("scan path fault " + std::to_string(id) + " has no node to simulate");
+    int pool_size = std::max(1, threads);
+    const int per_word = 63;
+    auto parallel = [&](int jobs, const std::function<void(ShiftRunner&, int)>& body) {
+        std::atomic<int> next_job{0};
+        auto loop = [&]() {
+            ShiftRunner runner(machine, base);
+            for (int job = next_job++; job < jobs; job = next_job++)
+                body(runner, job);
+        };
+        std::vector<std::thread> pool;
+        for (int t = 1; t < pool_size; ++t)
+            pool.emplace_back(loop);
+        loop();
+        for (auto& thread : pool)
+            thread.join();
+    };
+    auto stuck_of = [&](const std::vector<int>& indices, int first, int count) {
+        std::vector<std::pair<int, Force>> stuck;
+        for (int k = 0; k < count; ++k) {
+            const Fault& fault = model.fault(fault_ids[indices[first + k]]);
+            uint64_t bit = uint64_t(1) << (k + 1);
+            stuck.push_back({fault.node, {bit, fault.stuck ? bit : 0}});
+        }
+        return stuck;
+    };
+    auto live_of = [](int count) { return count == 63 ? all_bits : (uint64_t(1) << (count + 1)) - 1; };
+
+    // Neighbouring sites share most of their cones, so words are filled in node order
+    std::vector<int> sorted(fault_ids.size());
+    std::iota(sorted.begin(), sorted.end(), 0);
+    std::stable_sort(sorted.begin(), sorted.end(), [&](int a, int b) {
+        return rank[model.fault(fault_ids[a]).node] < rank[model.fault(fault_ids[b]).node];
+    });
+
+    // A few faults (the scan enable tree near its root) make most of the design switch in every cycle.
+    // They are found by their program size and given words of their own, so that they don't hold
+    // 62 cheap faults to their cost.
+    int good_size = 0;
+    {
+        ShiftRunner runner(machine, base);
+        runner.start({});
+        runner.prepare(1, false);
+        good_size = runner.program_size();
+    }
+    int heavy_size = std::max(2 * good_size, model.node_count() / 20);
+    int first_words = int((sorted.size() + per_word - 1) / per_word);
+    std::vector<uint8_t> heavy(sorted.size(), 0);
+    std::vector<int> first_sizes(first_words, 0);
+    parallel(first_words, [&](ShiftRunner& runner, int word) {
+        int first = word * per_word;
+        int count = std::min(per_word, int(sorted.size()) - first);
+        runner.start(stuck_of(sorted, first, count));
+        runner.prepare(live_of(count), false);
+        first_sizes[word] = runner.program_size();
+        if (runner.program_size() <= heavy_size)
+            return;
+        for (int k = 0; k < count; ++k) {
+            runner.start(stuck_of(sorted, first + k, 1));
+            runner.prepare(3, false);
+            heavy[first + k] = runner.program_size() > heavy_size;
+        }
+    });
+    std::vector<int> grouped;
+    for (size_t i = 0; i < sorted.size(); ++i)
+        if (!heavy[i])
+            grouped.push_back(sorted[i]);
+    for (size_t i = 0; i < sorted.size(); ++i)
+        if (heavy[i])
+            grouped.push_back(sorted[i]);
+    sorted = grouped;
+    stats.heavy_faults = int(std::count(heavy.begin(), heavy.end(), 1));
+    stats.good_program = good_size;
+    int words = int((sorted.size() + per_word - 1) / per_word);
+
+    // Largest programs first, so that none of them is left running alone at the end
+    int cheap_words = int((sorted.size() - stats.heavy_faults) / per_word);
+    std::vector<int> schedule(words);
+    std::iota(schedule.begin(), schedule.end(), 0);
+    auto estimate = [&](int word) { return word >= cheap_words ? INT_MAX : first_sizes[word]; };
+    std::stable_sort(schedule.begin(), schedule.end(), [&](int a, int b) { return estimate(a) > estimate(b); });
+
+    stats.setup_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start_time).count();
+    std::vector<SerialResult> results(fault_ids.size());
+    stats.per_word.assign(words, WordStats{});
+    std::atomic<int> next_word{0};
+    std::vector<long long> node_cycles(pool_size, 0);
+    std::vector<long long> cycles(pool_size, 0);
+
+    auto work = [&](int thread) {
+        ShiftRunner runner(machine, base);
+        for (;;) {
+            int job = next_word.fetch_add(1);
+            if (job >= words)
+                break;
+            int word = schedule[job];
+            auto word_start = std::chrono::steady_clock::now();
+            int first = word * per_word;
+            int count = std::min(per_word, int(sorted.size()) - first);
+            runner.start(stuck_of(sorted, first, count));
+            uint64_t pending = live_of(count) & ~uint64_t(1);
+            runner.prepare(pending | 1, false);
+            WordStats& word_stats = stats.per_word[word];
+            word_stats.faults = count;
+            word_stats.gates = runner.program_size();
+
+            // Once half the copies are detected their cones are dropped from a program that is still large
+            int prepared_count = __builtin_popcountll(pending);
+            int last_cycle = -1;
+            for (int cycle = 0; cycle < stimulus.total_cycles() && pending; ++cycle) {
+                runner.cycle(stimulus, cycle);
+                node_cycles[thread] += runner.program_size();
+                ++cycles[thread];
+                int phase = stimulus.phase(cycle);
+                int shift = cycle % stimulus.chain_cycles;
+                if (phase > 0)
+                    for (int c = 0; c < model.chain_count(); ++c) {
+                        if (shift >= model.chain_length(c))
+                            continue;
+                        Word3 out = runner.output(c);
+                        uint64_t differ;
+                        if (out.one & 1)
+                            differ = out.zero;
+                        else if (out.zero & 1)
+                            differ = out.one;
+                        else
+                            continue;
+                        uint64_t found = differ & pending;
+                        while (found) {
+                            int bit = __builtin_ctzll(found);
+                            found &= found - 1;
+                            SerialResult& result = results[sorted[first + bit - 1]];
+                            result.cycle = cycle;
+                            result.pattern = phase - 1;
+                        }
+                        pending &= ~differ;
+                    }
+                runner.latch();
+                last_cycle = cycle;
+                int left = __builtin_popcountll(pending);
+                if (left && 2 * left <= prepared_count && runner.program_size() > heavy_size / 4 && !plain) {
+                    runner.prepare(pending | 1, false);
+                    prepared_count = left;
+                }
+            }
+            word_stats.cycles = last_cycle + 1;
+            word_stats.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - word_start).count();
+        }
+    };
+
+    std::vector<std::thread> pool;
+    for (int t = 1; t < pool_size; ++t)
+        pool.emplace_back(work, t);
+    work(0);
+    for (auto& thread : pool)
+        thread.join();
+
+    stats.words = words;
+    for (int t = 0; t < pool_size; ++t) {
+        stats.node_cycles += node_cycles[t];
+        stats.cycles += cycles[t];
+    }
+    stats.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start_time).count();
+    return results;
+}
+
+}  // namespace tre
