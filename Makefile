@@ -17,7 +17,21 @@ include tools/eco.mk
 include tools/netlist_bench.mk
 include scripts/worst_paths.mk
 
-.PHONY: help test ci model-check bench-signoff early floorplan-check place-checks signoff own-checks release-1.0
+# Production patterns of the ECO layout: the pattern set is made from the
+# chain description, and the hand-off's STIL and test description from it
+ATPG_NETLIST := build/eco/views/tre_slice.v
+ATPG_TEST_DESCRIPTION := $(ECO_CHAIN_DESCRIPTION)
+STIL_FILE := $(ECO_VIEW_DIR)/tre_slice.stil
+RTL_REPLAY_DESCRIPTION := $(ECO_CHAIN_DESCRIPTION)
+include atpg/atpg.mk
+include atpg/stil.mk
+include atpg/release.mk
+include tools/atpg_replay.mk
+include tools/atpg_faults.mk
+include tools/atpg_rtl.mk
+
+.PHONY: help test ci model-check bench-signoff early floorplan-check place-checks signoff own-checks release-1.0 \
+	release-1.1 views pattern-checks
 
 help:
 	@echo "make test        what CI runs: model, bench, mutants, placement, equivalence, early sign-off, floorplan"
@@ -25,10 +39,14 @@ help:
 	@echo "make flow-place  floorplan, scan and global placement into build/flow"
 	@echo "make equiv       placed netlist against the RTL"
 	@echo "make model       Murphi models (outside CI)"
-	@echo "make views       hand-off views into build/views"
+	@echo "make views       hand-off of the present release, with the pattern set, into build/eco/views"
 	@echo "make views-check LEF pins and timing models against the routed layout"
-	@echo "make signoff     release 1.1: release 1.0 rebuilt, the ECO on it, its sign-off and checks"
+	@echo "make signoff     release 1.2: release 1.1 rebuilt and signed off, its pattern set made and checked"
+	@echo "make release-1.1 release 1.1 alone: release 1.0 rebuilt, the ECO on it, its sign-off and checks"
 	@echo "make release-1.0 release 1.0 alone: its sign-off and checks"
+	@echo "make pattern-checks  STIL read-back and the replay of the pattern set on the routed netlist"
+	@echo "make fault-check     forced-fault cross-check of the pattern set on the routed netlist"
+	@echo "make rtl-replay rtl-replay-mutant  the pattern set on the release RTL and on one RTL mutant"
 
 # Reference model and its generated cases
 model-check:
@@ -62,7 +80,8 @@ place-checks: $(FLOW_PLACED)
 		|| { grep -E 'FIGURE|unmatched|illegal|unconnected|FAIL|rror' build/check_placed/log | head -30; exit 1; }
 	@grep -E 'FIGURE|PASS' build/check_placed/log
 
-test: tools-present model-check bench-signoff eco-bench-signoff flow-place place-checks equiv early floorplan-check
+test: tools-present model-check atpg-test stil-test bench-signoff eco-bench-signoff flow-place place-checks equiv early \
+	floorplan-check
 
 ci: test
 
@@ -91,12 +110,41 @@ own-checks: flow-final
 	echo "own checks passed"
 
 # Release 1.0 on its own: the whole sign-off of the frozen design
-release-1.0: flow-final views
+release-1.0: flow-final views-1.0
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tre_slice || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Release 1.1: the release-1.0 layout rebuilt from the frozen RTL and
-# scripts, the ECO on it, its whole sign-off and our checks on its layout
-signoff: flow-final views eco-signoff
+# Release 1.1 on its own: the release-1.0 layout rebuilt from the frozen RTL
+# and scripts, the ECO on it, its whole sign-off and our checks on its layout
+release-1.1: flow-final views-1.0 eco-signoff
+
+# Hand-off of the present release: the ECO layout's views, the production
+# patterns as STIL and the test description that names them
+views: eco-views $(STIL_FILE) $(ECO_TEST_DESCRIPTION)
+	@ls $(ECO_VIEW_DIR)
+
+# Our checks of the pattern set in the release run: the STIL read back and
+# the set replayed on the routed netlist, whole by parallel load and in part
+# through the scan ports. The forced-fault cross-check (fault-check) and the
+# replay on the RTL and its mutant (rtl-replay, rtl-replay-mutant) are runs
+# of their own on the same netlist and patterns.
+PATTERN_CPUS ?= 4-11
+PATTERN_JOBS ?= 8
+
+pattern-checks: views
+	@failed=""; \
+	$(MAKE) --no-print-directory stil-roundtrip || failed="$$failed stil-roundtrip"; \
+	$(MAKE) --no-print-directory replay CPUS=$(PATTERN_CPUS) REPLAY_JOBS=$(PATTERN_JOBS) || failed="$$failed replay"; \
+	sha256sum $(ATPG_NETLIST) $(ATPG_PATTERN_DIR)/patterns.txt $(STIL_FILE); \
+	if [ -n "$$failed" ]; then echo "pattern checks failed:$$failed"; exit 1; fi; \
+	echo "pattern checks passed"
+
+# Release 1.2: release 1.1 rebuilt and signed off, and its production
+# patterns made, written into the hand-off and checked
+signoff: flow-final views-1.0
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory pattern-checks || status=1; \
+	exit $$status

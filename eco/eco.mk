@@ -90,6 +90,9 @@ eco-route: $(ECO_FINAL_GDS)
 # Chains and test description of the ECO layout
 ECO_CHAINS    = $(ECO_WORK)/scan_chains_routed.json
 ECO_VIEW_DIR := $(FLOW_ROOT)/build/eco/views
+# The chains and the TAP alone, which the pattern set and our own checks
+# read, and the hand-off description that also names the pattern set
+ECO_CHAIN_DESCRIPTION = $(FLOW_ROOT)/build/eco/test/tre_slice_test.json
 ECO_TEST_DESCRIPTION = $(ECO_VIEW_DIR)/tre_slice_test.json
 
 $(ECO_CHAINS): $(ECO_FINAL_DEF) $(ECO_SRC)/scripts.txt eco/scan_chains.tcl
@@ -97,15 +100,15 @@ $(ECO_CHAINS): $(ECO_FINAL_DEF) $(ECO_SRC)/scripts.txt eco/scan_chains.tcl
 	  ECO_SCAN_TRACE=$(abspath $(ECO_SRC))/flow/scan_trace.tcl ECO_CHAINS=$@
 	grep '^chain' $(ECO_LOGS)/6_9_chains.log
 
-$(ECO_TEST_DESCRIPTION): $(ECO_CHAINS) scripts/test_description.py
-	@mkdir -p $(ECO_VIEW_DIR)
+$(ECO_CHAIN_DESCRIPTION): $(ECO_CHAINS) scripts/test_description.py
+	@mkdir -p $(dir $@)
 	python3 scripts/test_description.py $< $@
 
 # Hand-off views of the ECO layout, by the release's own rules
 ECO_VIEW_VARS = VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DEF=$(ECO_FINAL_DEF) VIEW_GDS=$(ECO_FINAL_GDS)
 ECO_VIEW_FILES = $(patsubst $(VIEW_DIR)/%,$(ECO_VIEW_DIR)/%,$(filter-out %_test.json,$(VIEW_FILES)))
 
-eco-views: $(ECO_FINAL_GDS) $(ECO_TEST_DESCRIPTION)
+eco-views: $(ECO_FINAL_GDS) $(ECO_CHAIN_DESCRIPTION)
 	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) $(ECO_VIEW_FILES)
 	@ls $(ECO_VIEW_DIR)
 
@@ -131,14 +134,14 @@ eco-own-checks: eco-views
 	$(MAKE) --no-print-directory eco-tb-netlist ECO_TB_NETLIST=$(ECO_NETLIST) ECO_TB_RUN=tap_reset \
 		ECO_TB_OUT=$(ECO_DIR)/tb_netlist || failed="$$failed tap-reset-netlist"; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(ECO_NETLIST) || failed="$$failed reset-x"; \
-	$(MAKE) --no-print-directory bist-tap BIST_TAP_NETLIST=$(ECO_NETLIST) TEST_DESCRIPTION=$(ECO_TEST_DESCRIPTION) \
+	$(MAKE) --no-print-directory bist-tap BIST_TAP_NETLIST=$(ECO_NETLIST) TEST_DESCRIPTION=$(ECO_CHAIN_DESCRIPTION) \
 		BIST_TAP_DIR=$(ECO_DIR)/bist_tap || failed="$$failed bist-tap"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST) TEST_DESCRIPTION=$(ECO_TEST_DESCRIPTION) \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST) TEST_DESCRIPTION=$(ECO_CHAIN_DESCRIPTION) \
 		SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(ECO_NETLIST) TEST_DESCRIPTION=$(ECO_TEST_DESCRIPTION) \
+	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(ECO_NETLIST) TEST_DESCRIPTION=$(ECO_CHAIN_DESCRIPTION) \
 		SCAN_CAPTURE_DIR=$(ECO_DIR)/scan_capture || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory ir IR_DEF=$(ECO_FINAL_DEF) IR_SPEF=$(ECO_RESULTS)/6_final.spef \
-		IR_NETLIST=$(ECO_NETLIST) IR_OUT=$(ECO_DIR)/ir TEST_DESCRIPTION=$(ECO_TEST_DESCRIPTION) || failed="$$failed ir"; \
+		IR_NETLIST=$(ECO_NETLIST) IR_OUT=$(ECO_DIR)/ir TEST_DESCRIPTION=$(ECO_CHAIN_DESCRIPTION) || failed="$$failed ir"; \
 	tclsh scripts/slvt_share.tcl $(ECO_NETLIST) || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory eco-floorplan-check || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory eco-views-check || failed="$$failed views"; \

@@ -49,7 +49,7 @@ VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/tre_slice_$(corner).li
   $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/tre_slice_$(mode).sdc) \
   $(VIEW_DIR)/tre_slice.lef $(VIEW_DIR)/tre_slice.v $(VIEW_DIR)/tre_slice.gds $(VIEW_DIR)/tre_slice_test.json
 
-views: $(VIEW_FILES)
+views-1.0: $(VIEW_FILES)
 	@ls $(VIEW_DIR)
 
 # Checks of the views against the routed block
@@ -120,4 +120,4 @@ $(VIEW_CHECK_DIR)/figures_%.txt: $(VIEW_DIR)/tre_slice_%.spef $(FLOW_ROOT)/scrip
 views-figures: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/figures_$(corner).txt)
 	@cat $^
 
-.PHONY: views views-check views-lef-check views-lib-check views-check-bad views-figures
+.PHONY: views-1.0 views-check views-lef-check views-lib-check views-check-bad views-figures
