@@ -1225,7 +1225,7 @@ def write_replay_data(stil_path, netlist, out_dir):
     lines.append("")
     for name in names:
         check_master(masters[name], name)
-    # A compile that holds any force runs every clock edge about ten times
+    # A compile that holds any force runs every clock edge several times
     # slower, whether or not the force is ever applied, so the serial compile
     # leaves them out.
     lines.append("`ifndef REPLAY_NO_FORCE")
