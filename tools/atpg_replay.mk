@@ -13,7 +13,9 @@ $(REPLAY_PHYSICAL): $(CELL_MODEL_DIR)/empty.v
 	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $<; done > $@
 
 # The serial compile leaves out the forces of the parallel load. Poppy runs
-# every clock edge of a compile that holds forces about ten times slower.
+# every clock edge of a compile that holds forces several times slower, and
+# uses more than one thread for it, so every job is given all of $(CPUS): a
+# job pinned to a single core ran up to ten times slower again.
 REPLAY_SIM = $(PINNED) poppy sim --threads 1 -nospecify --top pattern_replay_tb --timescale 1ns/1ps \
 	-I $(REPLAY_DATA) $(addprefix -v ,$(CELL_MODELS)) tests/netlist/fakeram_unknown.v $(REPLAY_PHYSICAL) \
 	$(ATPG_NETLIST) tests/netlist/pattern_replay_tb.sv $(if $(filter serial,$(1)),-D REPLAY_NO_FORCE) \
