@@ -800,7 +800,8 @@ def command_judge(args):
     if any(name.startswith("serial") for name in map(os.path.basename, logs)):
         seen = {number for _, number in serial.get(-1, {})}
         if seen != set(integrity_numbers):
-            problems.append("no fault-free serial unload of integrity patterns %s" % sorted(set(integrity_numbers) - seen))
+            problems.append("no fault-free serial unload of integrity patterns %s"
+                            % sorted(set(integrity_numbers) - seen))
 
     verdicts = collections.Counter()
     by_stratum = collections.defaultdict(collections.Counter)
@@ -831,7 +832,8 @@ def command_judge(args):
     serial_count = sum(len(plan_of(entry)[1]) for entry in sample)
     jobs = sum(len(results) for case, results in parallel.items() if case >= 0)
     summary = ("fault check: sample %d, claimed undetected %d replayed on %d capture patterns, capture jobs %d "
-               "(%d not excited), serial runs %d, agree %d, disagree %d, missing %d, possibly %d, "
+               "(%d taken from the fault-free capture), serial runs %d, agree %d, disagree %d, missing %d, "
+               "possibly %d, "
                "fault-free capture patterns %d clean of %d, %d s"
                % (len(sample), undetected, len(capture_numbers), jobs, quiet, serial_count, verdicts["agree"],
                   verdicts["disagree"], verdicts["missing"], verdicts["possibly"], len(good) - len(good_bad),
