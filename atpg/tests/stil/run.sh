@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# STIL writer and reader on the small case of tests/cases/stil, and the bad inputs they must refuse
+# STIL writer and reader on the small case of atpg/tests/stil/cases, and the bad inputs they must refuse
 set -u
 cd "$(dirname "$0")/../../.."
 
 stil="python3 atpg/stil.py"
-cases=tests/cases/stil
+cases=atpg/tests/stil/cases
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failures=0
