@@ -37,3 +37,7 @@ eco_01,2026-12-21,b99d942,ECO and sign-off,0.068,0.000,0.008,,0,9502.1,62777,TAP
 full8,2026-12-21,746f065,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signoff of release 1.1 from a clean checkout inside the project's parent with build/ empty: release-1.0 DEF identical to full6; ECO DEF identical to eco_01; SIGNOFF PASS with 31 checks passed (lock; frozen; goals; faults; record included); own checks of the ECO pass: tap_reset on the routed netlist; reset X; BIST through the TAP 3992 cycles; scan shift 769 to 774; capture 0 mismatches 0 unknown; IR 1.20%; SLVT 3.5%; floorplan; views within 1.19 ps; equivalence; 45 min
 rel3,2026-12-21,746f065,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full8: SIGNOFF PASS with 31 checks passed; nothing open; 25 min; a first attempt was killed for lack of memory during drc
 ci6,2026-12-21,f913131,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME and the machine otherwise idle: make test passes in 7 min; mutants 29 of 30; the ECO's design description and patched testbench pass; placed netlist equivalent
+atpg_01,2026-12-21,7820b78,stuck-at patterns,,,,,,,,pattern run on release 1.1's routed netlist rebuilt into an empty build/ (same DEFs and netlist as full9): 518410 faults uncollapsed and 328944 collapsed; 6337 patterns; test coverage 96.61% and fault coverage 86.72% collapsed; 49.1 ms at 100 MHz; 21 min at 8 threads and identical on a second run; replay 0 mismatches; forced-fault cross-check of 240 faults; RTL replay clean and the bypass-bit mutant caught
+full9,2026-12-21,7820b78,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signoff of release 1.2 from a clean checkout with build/ empty: both DEFs identical to atpg_01's rebuild; SIGNOFF PASS with 31 checks passed; own checks of the ECO pass; pattern run identical to atpg_01 (same patterns.txt; status.txt and STIL); STIL read back; replay of 6337 patterns by parallel load and 18 serially with 0 mismatches and 0 unknown; 95 min
+rel4,2026-12-21,7820b78,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full9: SIGNOFF PASS with 31 checks passed; nothing open; 31 min
+ci7,2026-12-21,e815f95,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME beside the forced-fault cross-check: make test passes in 14 min; the pattern generator's and STIL tests pass and their wrong-answer cases fail; mutants 29 of 30; placed netlist equivalent; a first try on 927d69d failed in the reference model's case check; which took the new STIL case folder for one of its own
