@@ -67,6 +67,30 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - ``hold-parasitics``
      - the hold slack of every end within 40 ps under the placement estimate, the global-route estimate and the flow's extraction, each against sign-off's FF extraction, with the mean, 99th and 99.9th percentile and worst excess printed
      - a sign-off SPEF that does not exist
+   * - pattern generator and fault simulator
+     - ``atpg-test``
+     - on small scan circuits, the model, fault list, serial and capture grades, unloads and the generator's tests and classes equal brute-force answers or the committed ones, and every test cube the generator writes detects its fault in our simulator
+     - a circuit with wrong expected grades (``bad_full_adder``), two generator cases with a wrong answer (``sat_wrong``), and the brute-force comparison with a planted wrong answer (3 disagreements)
+   * - pattern run
+     - ``atpg-patterns``
+     - the integrity loads agree with the test description's cells and polarities, every test of the generator is confirmed by the simulator, no fault proved redundant or untestable is detected by any pattern, and compaction keeps the detected set
+     - a fault list with one detected fault marked redundant
+   * - STIL writer and reader
+     - ``stil-test``, ``stil-roundtrip``
+     - the STIL file reads back into exactly the patterns it was written from, and the reader refuses what it does not know
+     - 19 damaged STIL files and pattern sets, each refused with its own message
+   * - pattern replay on the routed netlist
+     - ``replay``
+     - every pattern of the STIL file loaded in parallel, captured and unloaded on the routed netlist, and the integrity patterns with the first and last eight ATPG patterns shifted through the scan ports at the test description's timing, with no mismatch, no unknown on an unmasked bit and no load error. Masked bits that simulate to a known value are counted
+     - a STIL file with one expected bit inverted (``replay-bad``): both modes fail on exactly that bit
+   * - forced-fault cross-check
+     - ``fault-check``
+     - a sample of faults drawn with a fixed seed from every class, each forced on one pin of the routed netlist: a fault claimed detected mismatches on the pattern that claims it, serially for scan-path faults, and a fault claimed undetected mismatches on no pattern
+     - a copy of the claims with one detected fault marked undetected and one undetected fault marked detected (``fault-check-bad``, run on a set of 1,748 random patterns): both refused
+   * - pattern replay on the RTL
+     - ``rtl-replay``, ``rtl-replay-mutant``
+     - the patterns loaded into the RTL registers of the chain cells match every unload bit that the RTL knows, and every bit with the functional inputs filled with 0, 1 or random values; the mutant of bank 1's bypass bit 118 mismatches
+     - a pattern set with one expected bit inverted, and a test description with a chain cell renamed (``rtl-replay-bad``)
 
    * - testbench run on a netlist
      - ``eco-tb-netlist``
@@ -108,3 +132,5 @@ The bad table bank of the random-start row is made as below and replaces ``rtl/t
 .. code-block:: sh
 
    sed "s/entries >= 3'd4;/entries >= 3'd5;/" rtl/tre_table_bank.v > bad_bank.v
+
+Release 1.2 adds the checks of the pattern set. ``make signoff`` runs the pattern run, the STIL read-back and both replays on the routed netlist. The forced-fault cross-check and the RTL replays are make targets of their own, run on the same netlist and patterns and recorded (record atpg_01).

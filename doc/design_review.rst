@@ -100,5 +100,45 @@ Five later changes alter the plan. Each was read against the same questions (ord
 - Six table banks instead of eight, from the trial synthesis (run size_01). The hash, the wrap rule and the bench hold for every count from 6 to 10.
 - ``tdo`` leaves the TAP through a latch open while ``tck`` is low instead of a falling-edge flop, which sampled ``scan_en`` half a shift cycle after the tester changed it. Covered by ``tap_reset`` and ``bist`` and by the scan shift check.
 - Capture times ``scan_clk`` and ``tck`` together, as shift does, since both come from one tester source and the chains and ``scan_en`` cross between the domains. Covered by the whole sign-off run's capture mode.
-- Shift and capture hold ``rst_n`` and ``trst_n`` inactive by case analysis, since in test mode they pass straight to the ports. The resets are tested by patterns of their own at the tester's slow rate, which this block does not yet provide.
+- Shift and capture hold ``rst_n`` and ``trst_n`` inactive by case analysis, since in test mode they pass straight to the ports. Release 1.2's scan patterns grade the core's reset logic from the reset registers, which are scan cells, and list what the held resets leave untested (finding P4 below, runs atpg_01 and full9).
 - Release 1.1 clears the TAP controller, the instruction and MBIST_CTRL asynchronously from the synchronized ``trst_n``, so the TAP reaches Test-Logic-Reset with ``tck`` stopped. Release stays on ``tck`` through the synchronizer, and the recovery and removal of the new reset pins are timed in every mode. The ``tap_reset`` level may now rise at any time against ``tck``, which the core's two-flop synchronizer already took as an asynchronous level, and the BIST control levels fall at once, which the core ignores since it acts on rises alone. In test mode the tester holds ``trst_n`` high and the eleven flops stay on chain 0, each behind a scan multiplexer of its own. Covered by the ``tap_reset`` run with ``tck`` stopped (run tap_trst_01), its run on the routed netlist and the ECO's sign-off (run eco_01).
+
+Production test patterns
+------------------------
+
+Release 1.2 adds the production scan patterns and their fault grading on the routed netlist of release 1.1. The plan for them was reviewed in the same way, and five findings changed it before any pattern was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - Faults that only the black-box macros make untestable (their pin faults and the macro side of each bypass) would have been proved undetectable under the test constants and dropped from the denominator. They number several thousand, about the gap below a 98% bar.
+     - Only unused faults, tied faults (a tie cell or a constant of the test description), faults blocked by those ties and faults that a miter proves redundant leave the denominator. Faults behind the macros or the chip boundary stay in it, each in a class of its own.
+     - the pattern run's class table with the tied and blocked sources, and fault coverage beside test coverage (runs atpg_01 and full9)
+   * - P2
+     - high
+     - A miter of the capture cycle calls the scan-input and scan-enable faults of all 12,335 scan cells undetectable, and a replay by parallel load never exercises them, so a false claim on them could not mismatch.
+     - Faults on the scan path are graded by a serial simulation of the chain-integrity patterns, as a class of their own, and the forced-fault sample takes some of them through the scan ports.
+     - the forced-fault cross-check (run atpg_01)
+   * - P3
+     - high
+     - In the chip the functional ports face the parser, the core and the buffer manager, and ``rst_n`` comes from the chip's reset logic. Patterns that drive those inputs and strobe those outputs need tester pins that do not exist.
+     - The functional inputs are unknown, the functional outputs are not strobed and the resets are held high. Only the west-edge test ports are tester pins.
+     - the class table's boundary classes and the signals of the STIL file (runs atpg_01 and full9)
+   * - P4
+     - medium
+     - Toggling ``rst_n`` in capture was planned, but in test mode ``rst_n`` reaches only the reset registers' data pins and three ready and valid gates, while the core's reset logic sits behind the reset registers, which are scan cells. The SDC also keeps a false path from ``rst_n`` in every mode, so the toggled reset would have gone untimed.
+     - No change to the constraints or the layout. The reset logic behind the reset registers is graded from the chains, and the stretch from the port, the three gates, the TAP behind the held ``trst_n`` and the synchronizer flops are listed with their counts.
+     - the pattern run's figures for the reset logic (runs atpg_01 and full9)
+   * - P5
+     - medium
+     - A fault that reaches an unmasked bit only as an unknown (a stuck select on a bank's bypass passing the macro's read data) could be called detected, and a four-state replay would agree with the claim.
+     - Such a fault is possibly detected and counts as not detected. The replay reports unknowns on unmasked bits apart from mismatches.
+     - the replay of the whole set on the routed netlist (run full9)

@@ -6,7 +6,7 @@ The stream processor places eight copies of ``tre_slice`` side by side, one for 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the routed layout of release 1.0, and ``make eco-views`` writes release 1.1's into ``build/eco/views`` from the ECO's layout, and ``make views-check`` holds the LEF and the timing models against that layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
+``make views`` writes the hand-off of the present release into ``build/eco/views``: the views of the ECO's layout, the production pattern set as STIL and the test description that names it. ``make views-1.0`` writes release 1.0's views into ``build/views``, and ``make views-check`` holds the LEF and the timing models against the layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,9 @@ Views
    * - ``tre_slice_func.sdc``, ``_bist.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - the constraints of each mode as the timer read them on the routed block, with the port budgets' reference registers resolved
    * - ``tre_slice_test.json``
-     - the test description: chains, their cells in shift order, lockups and inversion, and the TAP instructions
+     - the test description: chains, their cells in shift order, lockups and inversion, the TAP instructions, and the pattern set's file, pattern count and tester time
+   * - ``tre_slice.stil``
+     - the production scan patterns in STIL (IEEE 1450), from release 1.2 on
 
 Each corner is written in a session of its own, so that no arc of one corner's model can take its figures from another corner. The models are written from the functional constraints without the port drivers, because a driver on ``clk`` would be counted into every arc. Their setup and hold arcs carry the block's own on-chip variation (5% on cells and wires, 10% on the macros), since the top does not derate a constraint. The clock-to-output arcs are plain delays, which the top derates with its own factors. An output pin's capacitance in the model is the block's own wire from the output buffer to the pin (up to 15.5 fF, on ``out_data[39]``), which the top adds to its load.
 
@@ -204,7 +206,36 @@ In service ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held low
 Production test
 ---------------
 
-The slice is tested by full scan and by memory BIST through the TAP. Both are described for the tester in ``tre_slice_test.json``, which ``make views`` writes from the chains as the routed layout wires them. The netlist simulations of scan shift, scan capture and BIST read their chains and TAP instructions from this file, so what is handed over is what they proved.
+The slice is tested by full scan and by memory BIST through the TAP. Both are described for the tester in ``tre_slice_test.json``, which ``make views`` writes from the chains as the routed layout wires them, and the scan patterns are in ``tre_slice.stil``, which the test description names with its pattern count, checksum and tester time. The netlist simulations of scan shift, scan capture and BIST read their chains and TAP instructions from the test description, and the pattern replay reads the STIL file, so what is handed over is what they proved.
+
+A part is tested in this order, with the tester times of run full9 at the 100 MHz shift clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 14 34
+
+   * - step
+     - patterns
+     - tester cycles
+     - time
+     - what it screens
+   * - chain integrity
+     - 2
+     - 1,557
+     - 15.6 us
+     - every chain's shift path, the scan-enable tree, the lockup latch and the scan ports
+   * - stuck-at scan patterns
+     - 6,335
+     - 4,910,399
+     - 49.1 ms
+     - the logic between the chains, graded on the routed netlist (below)
+   * - memory BIST through the TAP
+     - 1 run
+     - about 260 TCK
+     - about 5.2 us at a 50 MHz ``tck``
+     - all ten SRAM macros, March C- (see Memory BIST)
+
+The two scan steps are one STIL file and one tester run. The integrity patterns come first, each load overlaps the unload of the pattern before, and one last unload ends the set. The scan figures count 9 cycles of ``test_setup``, a 774-cycle load for each pattern, one capture cycle for each stuck-at pattern and the final unload. The BIST figure adds the TAP steps of the table under Memory BIST to the 3,408 core cycles of a run at 800 MHz, as the ``bist-tap`` run measured them, and the 256-cycle sweep after reset.
 
 Scan
 ~~~~
@@ -298,6 +329,15 @@ In capture the macros do not take part. Each wrapper's observe flops capture the
 
 The BIST compare reads the read data through the same bypass, so each wrapper's fail flop captures a known value too, and no cell of the chains unloads an unknown.
 
+Scan patterns
+~~~~~~~~~~~~~
+
+The stuck-at patterns assume the slice in the chip, so only the west-edge test ports are tester pins: ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``scan_clk``, ``tck``, ``tms``, ``tdi`` and ``trst_n``. The chip holds ``rst_n`` high in test, and the tester holds ``trst_n`` high. The functional inputs are unknown and the functional outputs are not strobed, since the parser, the core and the buffer manager drive and read them. The macros take no part in capture, and their read data are unknown wherever a fault lets them past the bypass. Every unload bit that one of these unknowns can reach is masked (X in the STIL), and the rest are strobed.
+
+The STIL file holds the signals and their groups, the shift and capture timing (one 10 ns cycle, inputs set at 0 ns, outputs strobed at 4 ns, the clocks pulsed between 5 and 9 ns), the 16 chains in shift order with each cell's inversion, the ``test_setup``, ``load_unload`` and ``capture`` procedures, and the patterns with their loads, the ``tms`` and ``tdi`` values of each capture, and the expected unloads with their masks. In run full9 the set has 6,337 patterns (2 chain-integrity, 2,167 random and 4,168 deterministic) and masks 1,067,021 of 78,166,895 unload bits.
+
+The faults are single stuck-at faults on every pin of every logic cell and on the ports, 518,410 in all and 328,944 after collapsing. The set reaches 96.61% test coverage and 86.72% fault coverage (collapsed), against the usual production bar of 98% test coverage. Test coverage leaves out only the faults that no pattern can detect under the test constants: unused, tied, blocked by a tie, and proved redundant. Faults that only the macros, the unknown functional inputs or the unstrobed outputs hide stay in the denominator. The class table, the figures by unit and the groups of faults that stay undetected are in the run record atpg_01.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -337,8 +377,9 @@ In the ``bist-tap`` run on the full6 netlist, done read 1 at 3,992 core cycles f
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-The simulations do not cover the following, and no check of the project does:
+The production test does not cover the following:
 
-- a reset in capture. The runs hold ``rst_n`` and ``trst_n`` high throughout scan.
-- stuck-at or transition fault coverage. No installed tool generates patterns or grades faults, so the capture run proves the paths around the macros with four fixed patterns and not a coverage figure.
-- capture at speed. Capture runs on the 10 ns shift clock.
+- transition faults and timing at speed. Capture is one pulse of the 10 ns shift clock, so a slow path between two chains' cells goes unseen.
+- the insides of the SRAM macros beyond what memory BIST reaches. The scan patterns bypass the macros, so their read data and the macro side of the bypass are graded only as far as the observe flops see their pins.
+- the slice's functional boundary. The logic that only the functional inputs drive or only the functional outputs show (2,295 collapsed faults in run full9) can be reached only by a chip-level test, or by wrapper cells on those ports.
+- a reset in capture. The resets are held high in test, so the stretch from ``rst_n`` to the reset registers, the gates on ``in_ready``, ``out_valid`` and ``free_valid``, the TAP's logic behind ``trst_n`` and the four reset-synchronizer flops outside the chains stay untested (221 of their 314 faults, 149 of those tied or blocked by the held resets). The core's reset logic lies behind the reset registers, which are scan cells, so the scan patterns grade it (35,148 of its 35,366 faults detected, 99.98% test coverage).
