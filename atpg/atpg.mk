@@ -14,6 +14,11 @@ ATPG_PIN = taskset -c $(ATPG_CPUS)
 # release's netlist, and any target left untried is written as not detected
 ATPG_BUDGET := 24000
 
+# Solver limits of the generator. The detection limit is ten times release
+# 1.2's, and the cone limit lies above the largest cone of the routed netlist
+# (192,710 nodes), so no target is left untried for its size alone.
+ATPG_SAT_OPTIONS := --detect-limit 20000000 --miter-limit 50000000 --detect-cone-limit 250000
+
 ATPG_BIN_DIR := build/atpg/bin
 ATPG_MODEL_DIR := build/atpg/model
 ATPG_REDUNDANCY_DIR := build/atpg/redundancy
@@ -67,11 +72,11 @@ atpg-redundancy: $(ATPG_FAULTS)
 
 # Pattern run. Status is written last, so it stands for the whole run.
 $(ATPG_PATTERN_DIR)/status.txt: $(ATPG_MODEL_DIR)/model.txt $(ATPG_FAULTS) $(ATPG_MODEL_DIR)/clock_faults.txt \
-		$(ATPG_TEST_DESCRIPTION) $(ATPG_ENGINE) $(ATPG_SOLVER) atpg/run_patterns.py
+		$(ATPG_TEST_DESCRIPTION) $(ATPG_ENGINE) $(ATPG_SOLVER) atpg/run_patterns.py atpg/atpg.mk
 	rm -f $(ATPG_PATTERN_DIR)/status.txt $(ATPG_PATTERN_DIR)/patterns.txt
 	$(ATPG_PIN) python3 atpg/run_patterns.py --model-dir $(ATPG_MODEL_DIR) --faults $(ATPG_FAULTS) \
 		--bin-dir $(ATPG_BIN_DIR) --test-description $(ATPG_TEST_DESCRIPTION) --out $(ATPG_PATTERN_DIR) \
-		--seed $(ATPG_SEED) --threads $(ATPG_THREADS) --budget $(ATPG_BUDGET) \
+		--seed $(ATPG_SEED) --threads $(ATPG_THREADS) --budget $(ATPG_BUDGET) --sat-options="$(ATPG_SAT_OPTIONS)" \
 		|| { rm -f $(ATPG_PATTERN_DIR)/status.txt $(ATPG_PATTERN_DIR)/patterns.txt; exit 1; }
 
 $(ATPG_PATTERN_DIR)/patterns.txt $(ATPG_PATTERN_DIR)/run.log: $(ATPG_PATTERN_DIR)/status.txt
@@ -108,4 +113,26 @@ atpg-test: $(ATPG_ENGINE) $(ATPG_SOLVER) build/cells/asap7_R.v
 		> $(ATPG_TEST_DIR)/c17_false_redundant.log 2>&1
 	grep "FAILED: 1 faults proved redundant are detected" $(ATPG_TEST_DIR)/c17_false_redundant.log
 
-.PHONY: atpg-bin atpg-model atpg-redundancy atpg-patterns atpg-test
+# Faults the status calls untestable, graded again on the written patterns.
+# The bad case marks one detected fault RE and must be refused by name.
+ATPG_UNTESTABLE_DIR := build/atpg/untestable
+ATPG_STATUS ?= $(ATPG_PATTERN_DIR)/status.txt
+ATPG_UNTESTABLE_CHECK = $(ATPG_PIN) python3 atpg/untestable_check.py --model $(ATPG_MODEL_DIR)/model.txt \
+	--faults $(ATPG_FAULTS) --patterns $(ATPG_PATTERN_DIR)/patterns.txt --engine $(ATPG_ENGINE) \
+	--threads $(ATPG_THREADS)
+
+atpg-untestable-check: $(ATPG_PATTERN_DIR)/status.txt $(ATPG_ENGINE) atpg/untestable_check.py
+	$(ATPG_UNTESTABLE_CHECK) --status $(ATPG_STATUS) --out $(ATPG_UNTESTABLE_DIR)/release
+
+atpg-untestable-check-bad: $(ATPG_PATTERN_DIR)/status.txt $(ATPG_ENGINE) atpg/untestable_check.py
+	@mkdir -p $(ATPG_UNTESTABLE_DIR)/bad
+	awk '!done && $$2 == "DT" && $$4 !~ /integrity-shift/ { $$2 = "RE"; $$3 = "-"; $$4 = "spoiled"; done = 1; \
+		print $$1 > "$(ATPG_UNTESTABLE_DIR)/bad/fid.txt" } { print }' $(ATPG_STATUS) > $(ATPG_UNTESTABLE_DIR)/bad/status.txt
+	! $(ATPG_UNTESTABLE_CHECK) --status $(ATPG_UNTESTABLE_DIR)/bad/status.txt --out $(ATPG_UNTESTABLE_DIR)/bad \
+		> $(ATPG_UNTESTABLE_DIR)/bad/run.log 2>&1
+	grep -q "^CONTRADICTED fault $$(cat $(ATPG_UNTESTABLE_DIR)/bad/fid.txt):" $(ATPG_UNTESTABLE_DIR)/bad/run.log
+	@test "$$(grep -c '^CONTRADICTED' $(ATPG_UNTESTABLE_DIR)/bad/run.log)" -eq 1
+	@tail -2 $(ATPG_UNTESTABLE_DIR)/bad/run.log
+	@echo "untestable check: refused the status with fault $$(cat $(ATPG_UNTESTABLE_DIR)/bad/fid.txt) marked RE"
+
+.PHONY: atpg-bin atpg-model atpg-redundancy atpg-patterns atpg-test atpg-untestable-check atpg-untestable-check-bad
