@@ -15,6 +15,8 @@ CLASSES = [
     ("SP-DT", "scan path, detected by the chain-integrity shift", True, False),
     ("SP-CA", "scan path that leaves shifting alone, detected by capture patterns", True, False),
     ("CK-DT", "clock network, detected by the chain-integrity shift", True, False),
+    ("SP-TS", "scan path, detected over the tester's shift of the scan patterns", True, False),
+    ("MB", "macro pin, detected by memory BIST through the TAP (estimate)", True, False),
     ("PT", "possibly detected (seen only as unknown)", False, False),
     ("UM", "blocked by the macros (their read data or their input pins)", False, False),
     ("MP", "macro pins", False, False),
@@ -48,8 +50,8 @@ REMEDIES = {
     "PT": "X-blocking gates on the unknown sources that reach these sites",
     "AB": "a longer solver budget",
     "ND": "a longer solver budget",
-    "SP-ND": "a serial grade of more patterns than the two integrity ones, or a known value on the data "
-             "inputs of these cells in shift",
+    "SP-ND": "a known value on the data inputs of these cells in shift (a test-mode gate on the functional "
+             "inputs that feed them)",
     "CK-ND": "a clock-gate test with the functional clock held by the tester",
 }
 
@@ -156,6 +158,38 @@ def classify(faults, status, clock):
     return codes
 
 
+# Grades that move a representative from a not-detected class to a detected
+# one: the class a grade gives, and the classes it may take faults from
+MOVES = {
+    "SP-TS": {"SP-ND", "PT", "UM", "UB", "UO", "UN", "UX", "AB", "ND", "RE"},
+    "MB": {"MP"},
+}
+
+
+def read_grade(path, code, faults, codes):
+    """Representatives that a later simulation saw detected, and the class each came from."""
+    moved = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split(" ", 3)
+            if len(fields) < 3 or not fields[0].isdigit():
+                fail("%s:%d: unparsed line: %s" % (path, number, line[:120]))
+            fid = int(fields[0])
+            if fid not in codes:
+                fail("%s:%d: fault %d is not a representative" % (path, number, fid))
+            if fields[1] != code:
+                fail("%s:%d: class %s where this grade gives %s" % (path, number, fields[1], code))
+            if codes[fid] not in MOVES[code]:
+                fail("%s:%d: fault %d is %s, which a %s grade cannot move" % (path, number, fid, codes[fid], code))
+            if code == "SP-TS" and faults[fid]["class"] != "scan_path":
+                fail("%s:%d: fault %d is not on the scan path" % (path, number, fid))
+            moved[fid] = codes[fid]
+    return moved
+
+
 def tally(faults, codes, select=lambda fault: True, collapsed=True):
     counts = collections.Counter()
     for fid, fault in faults.items():
@@ -225,6 +259,83 @@ def tester_time(kinds, lengths, setup_cycles, period_ns):
     return cycles, cycles * period_ns * 1e-9
 
 
+def tester_steps(kinds, lengths, setup_cycles):
+    """Cycles of the two scan steps: the integrity patterns with the test setup, then the capture patterns
+    with the last unload."""
+    shift = max(lengths)
+    integrity = kinds["integrity"]
+    captures = sum(kinds.values()) - integrity
+    return {"chain integrity": {"patterns": integrity, "tester_cycles": setup_cycles + integrity * shift},
+            "scan patterns": {"patterns": captures, "tester_cycles": (captures + 1) * shift + captures}}
+
+
+def summarize(faults, codes, units, group_sites):
+    """Classes, coverage, units and groups of one view of the test."""
+    collapsed = tally(faults, codes)
+    uncollapsed = tally(faults, codes, collapsed=False)
+    by_unit = {}
+    for unit in units:
+        counts = tally(faults, codes, lambda fault, unit=unit: fault["unit"] == unit)
+        counts_uncollapsed = tally(faults, codes, lambda fault, unit=unit: fault["unit"] == unit, collapsed=False)
+        by_unit[unit] = {"classes": dict(counts), **coverage(counts),
+                         "uncollapsed": coverage(counts_uncollapsed)}
+    groups = {}
+    for name, sites in group_sites.items():
+        members = set(sites)
+        counts = tally(faults, codes, lambda fault, members=members: fault["site"] in members, collapsed=False)
+        if not counts:
+            fail("group %s matches no fault" % name)
+        groups[name] = {"classes": dict(counts), **coverage(counts)}
+    return {
+        "classes_collapsed": dict(collapsed),
+        "classes_uncollapsed": dict(uncollapsed),
+        "coverage_collapsed": coverage(collapsed),
+        "coverage_uncollapsed": coverage(uncollapsed),
+        "units": by_unit,
+        "groups": groups,
+    }
+
+
+def view_lines(title, view, units):
+    names = {code: name for code, name, _, _ in CLASSES}
+    whole, whole_uncollapsed = view["coverage_collapsed"], view["coverage_uncollapsed"]
+    collapsed, uncollapsed = view["classes_collapsed"], view["classes_uncollapsed"]
+    lines = [title]
+    lines.append("fault coverage %.2f%%, test coverage %.2f%% (collapsed)" %
+                 (whole["fault_coverage"], whole["test_coverage"]))
+    lines.append("fault coverage %.2f%%, test coverage %.2f%% (uncollapsed)" %
+                 (whole_uncollapsed["fault_coverage"], whole_uncollapsed["test_coverage"]))
+    lines.append("")
+    lines.append("%-6s %9s %11s  %s" % ("class", "collapsed", "uncollapsed", "meaning"))
+    for code in CLASS_CODES:
+        if not collapsed.get(code, 0) and code in ("SP-TS", "MB", "UX", "ND"):
+            continue
+        lines.append("%-6s %9d %11d  %s%s" % (code, collapsed.get(code, 0), uncollapsed.get(code, 0), names[code],
+                                             " (left out of test coverage)" if code in UNDETECTABLE else ""))
+    lines.append("")
+    lines.append("%-12s %8s %8s %8s %8s %10s %10s" % ("unit", "faults", "detected", "fault %", "test %",
+                                                     "fault % u", "test % u"))
+    for unit in units:
+        entry = view["units"][unit]
+        lines.append("%-12s %8d %8d %8.2f %8.2f %10.2f %10.2f" % (
+            unit, entry["faults"], entry["detected"], entry["fault_coverage"], entry["test_coverage"],
+            entry["uncollapsed"]["fault_coverage"], entry["uncollapsed"]["test_coverage"]))
+    if view["groups"]:
+        lines.append("")
+        lines.append("%-28s %8s %8s %9s  %s" % ("group (uncollapsed)", "faults", "detected", "test %", "classes"))
+        for name, entry in view["groups"].items():
+            classes = ", ".join("%s %d" % (code, count) for code, count in sorted(entry["classes"].items()))
+            lines.append("%-28s %8d %8d %9.2f  %s" % (name, entry["faults"], entry["detected"],
+                                                    entry["test_coverage"], classes))
+    lines.append("")
+    lines.append("not detected, by cause (collapsed), and what would raise each group:")
+    for code in CLASS_CODES:
+        if code in DETECTED or code in UNDETECTABLE or not collapsed.get(code, 0):
+            continue
+        lines.append("  %-6s %7d  %s" % (code, collapsed[code], REMEDIES.get(code, "")))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--faults", required=True)
@@ -234,6 +345,8 @@ def main():
     parser.add_argument("--stil")
     parser.add_argument("--run-log")
     parser.add_argument("--groups", help="JSON of named fault-site groups (reset logic and the like)")
+    parser.add_argument("--shift-grade", help="scan-path faults that the serial grade of the tester's shift detects")
+    parser.add_argument("--bist-grade", help="macro-pin faults that the memory BIST grade detects")
     parser.add_argument("--setup-cycles", type=int, default=9, help="vectors of the STIL test_setup")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--json", required=True)
@@ -244,29 +357,27 @@ def main():
     status = read_status(args.status, faults)
     clock = read_clock(args.clock, faults)
     codes = classify(faults, status, clock)
-
-    collapsed = tally(faults, codes)
-    uncollapsed = tally(faults, codes, collapsed=False)
-    whole = coverage(collapsed)
-    whole_uncollapsed = coverage(uncollapsed)
-
     units = sorted({fault["unit"] for fault in faults.values()})
-    by_unit = {}
-    for unit in units:
-        counts = tally(faults, codes, lambda fault, unit=unit: fault["unit"] == unit)
-        by_unit[unit] = {"classes": dict(counts), **coverage(counts)}
-
-    groups = {}
+    group_sites = {}
     if args.groups:
         with open(args.groups) as handle:
             group_sites = json.load(handle)
-        for name, sites in group_sites.items():
-            members = set(sites)
-            counts = tally(faults, codes, lambda fault, members=members: fault["site"] in members,
-                           collapsed=False)
-            if not counts:
-                fail("group %s matches no fault" % name)
-            groups[name] = {"classes": dict(counts), **coverage(counts)}
+
+    # The scan test: chain integrity and the capture patterns, with the
+    # serial grade of the tester's shift. The production test adds memory BIST.
+    moved = {}
+    scan_codes = dict(codes)
+    if args.shift_grade:
+        moved["SP-TS"] = read_grade(args.shift_grade, "SP-TS", faults, codes)
+        for fid in moved["SP-TS"]:
+            scan_codes[fid] = "SP-TS"
+    production_codes = dict(scan_codes)
+    if args.bist_grade:
+        moved["MB"] = read_grade(args.bist_grade, "MB", faults, scan_codes)
+        for fid in moved["MB"]:
+            production_codes[fid] = "MB"
+    scan = summarize(faults, scan_codes, units, group_sites)
+    production = summarize(faults, production_codes, units, group_sites)
 
     kinds, lengths, masked, unload_bits = read_patterns(args.patterns)
     cycles, seconds = tester_time(kinds, lengths, args.setup_cycles, args.period_ns)
@@ -274,19 +385,19 @@ def main():
     report = {
         "faults_uncollapsed": len(faults),
         "faults_collapsed": sum(1 for fid, fault in faults.items() if fault["rep"] == fid),
-        "classes_collapsed": dict(collapsed),
-        "classes_uncollapsed": dict(uncollapsed),
-        "coverage_collapsed": whole,
-        "coverage_uncollapsed": whole_uncollapsed,
+        **scan,
+        "capture_classes_collapsed": dict(tally(faults, codes)),
+        "production": production,
+        "production_is_estimate": bool(args.bist_grade),
+        "moved": {code: dict(collections.Counter(entries.values())) for code, entries in moved.items()},
         "tied_sources": dict(sources(faults, "tied:")),
         "blocked_sources": dict(sources(faults, "blocked:")),
-        "units": by_unit,
-        "groups": groups,
         "patterns": dict(kinds),
         "pattern_count": sum(kinds.values()),
         "unload_bits": unload_bits,
         "masked_bits": masked,
         "tester_cycles": cycles,
+        "tester_steps": tester_steps(kinds, lengths, args.setup_cycles),
         "tester_time_ms": seconds * 1e3,
         "shift_period_ns": args.period_ns,
     }
@@ -303,36 +414,33 @@ def main():
     with open(args.json, "w") as handle:
         json.dump(report, handle, indent=1, sort_keys=True)
 
-    names = {code: name for code, name, _, _ in CLASSES}
     lines = []
     lines.append("faults %d uncollapsed, %d collapsed" % (report["faults_uncollapsed"], report["faults_collapsed"]))
-    lines.append("fault coverage %.2f%%, test coverage %.2f%% (collapsed)" %
+    whole = scan["coverage_collapsed"]
+    lines.append("scan test: fault coverage %.2f%%, test coverage %.2f%% (collapsed)" %
                  (whole["fault_coverage"], whole["test_coverage"]))
-    lines.append("fault coverage %.2f%%, test coverage %.2f%% (uncollapsed)" %
-                 (whole_uncollapsed["fault_coverage"], whole_uncollapsed["test_coverage"]))
+    if args.bist_grade:
+        whole = production["coverage_collapsed"]
+        lines.append("production test, estimate: fault coverage %.2f%%, test coverage %.2f%% (collapsed)" %
+                     (whole["fault_coverage"], whole["test_coverage"]))
+    for code, entries in sorted(moved.items()):
+        sources_moved = collections.Counter(entries.values())
+        lines.append("moved to %s by its grade: %d (%s)" % (code, len(entries), ", ".join(
+            "%s %d" % item for item in sorted(sources_moved.items()))))
     lines.append("")
-    lines.append("%-6s %9s %11s  %s" % ("class", "collapsed", "uncollapsed", "meaning"))
-    for code in CLASS_CODES:
-        lines.append("%-6s %9d %11d  %s%s" % (code, collapsed[code], uncollapsed[code], names[code],
-                                             " (left out of test coverage)" if code in UNDETECTABLE else ""))
+    title = "Scan test: chain integrity and capture patterns"
+    if args.shift_grade:
+        title += ", with the serial grade of the tester's shift"
+    lines += view_lines(title, scan, units)
+    if args.bist_grade:
+        lines.append("")
+        lines += view_lines("Production test: the scan test and memory BIST (an estimate, on the macro models)",
+                            production, units)
     lines.append("")
     for title, counts in (("tied", report["tied_sources"]), ("blocked", report["blocked_sources"])):
         lines.append("%s, by source (collapsed):" % title)
         for source, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
             lines.append("  %-40s %d" % (source, count))
-    lines.append("")
-    lines.append("%-20s %8s %8s %9s %9s" % ("unit", "faults", "detected", "fault %", "test %"))
-    for unit in units:
-        entry = by_unit[unit]
-        lines.append("%-20s %8d %8d %9.2f %9.2f" % (unit, entry["faults"], entry["detected"],
-                                                   entry["fault_coverage"], entry["test_coverage"]))
-    if groups:
-        lines.append("")
-        lines.append("%-28s %8s %8s %9s  %s" % ("group (uncollapsed)", "faults", "detected", "test %", "classes"))
-        for name, entry in groups.items():
-            classes = ", ".join("%s %d" % (code, count) for code, count in sorted(entry["classes"].items()))
-            lines.append("%-28s %8d %8d %9.2f  %s" % (name, entry["faults"], entry["detected"],
-                                                    entry["test_coverage"], classes))
     lines.append("")
     lines.append("patterns %d (%s)" % (report["pattern_count"],
                                       ", ".join("%s %d" % item for item in sorted(kinds.items()))))
@@ -342,15 +450,9 @@ def main():
         lines.append("pattern run %.0f s" % report["run_seconds"])
     if "stil_sha256" in report:
         lines.append("STIL sha256 %s" % report["stil_sha256"])
-    lines.append("")
-    lines.append("not detected, by cause (collapsed), and what would raise each group:")
-    for code in CLASS_CODES:
-        if code in DETECTED or code in UNDETECTABLE or not collapsed[code]:
-            continue
-        lines.append("  %-6s %7d  %s" % (code, collapsed[code], REMEDIES.get(code, "")))
     with open(args.text, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:3]))
+    print("\n".join(lines[:4 + len(moved)]))
 
 
 if __name__ == "__main__":
