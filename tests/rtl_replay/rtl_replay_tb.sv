@@ -63,7 +63,8 @@ module rtl_replay_tb;
   // Functional inputs are unknown on the tester, which is the default. A bit
   // that the gates know takes that value for every fill of the inputs, so a
   // filled replay (+fill=0, 1 or random) separates the RTL's pessimism about
-  // unknowns from a real difference.
+  // unknowns from a real difference. +fill=ready sets only the two ready
+  // inputs of the output ports.
   string fill = "x";
 
   task automatic fill_inputs();
@@ -71,6 +72,7 @@ module rtl_replay_tb;
       "x": ;
       "0": {clk, in_valid, in_data, out_ready, free_ready} = '0;
       "1": {clk, in_valid, in_data, out_ready, free_ready} = '1;
+      "ready": {out_ready, free_ready} = 2'b11;
       "random": begin
         {clk, in_valid, out_ready, free_ready} = 4'($urandom);
         in_data = {$urandom, $urandom, $urandom};
