@@ -166,12 +166,25 @@ MOVES = {
 }
 
 
-def read_grade(path, code, faults, codes):
-    """Representatives that a later simulation saw detected, and the class each came from."""
+def sha256_of(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def read_grade(path, code, faults, codes, inputs):
+    """Representatives that a later simulation saw detected, and the class each came from. The grade's
+    header names the checksum of every input it was made on, which must be that of the file given here."""
     moved = {}
+    named = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
+            if line.startswith("# input "):
+                fields = line.split()
+                if len(fields) != 5 or fields[3] != "sha256":
+                    fail("%s:%d: unparsed input line: %s" % (path, number, line[:120]))
+                named[fields[2]] = fields[4]
+                continue
             if not line or line.startswith("#"):
                 continue
             fields = line.split(" ", 3)
@@ -187,6 +200,11 @@ def read_grade(path, code, faults, codes):
             if code == "SP-TS" and faults[fid]["class"] != "scan_path":
                 fail("%s:%d: fault %d is not on the scan path" % (path, number, fid))
             moved[fid] = codes[fid]
+    for name, file_path in inputs.items():
+        if name not in named:
+            fail("%s names no checksum of its %s" % (path, name))
+        if named[name] != sha256_of(file_path):
+            fail("%s was made on another %s than %s" % (path, name, file_path))
     return moved
 
 
@@ -347,6 +365,7 @@ def main():
     parser.add_argument("--groups", help="JSON of named fault-site groups (reset logic and the like)")
     parser.add_argument("--shift-grade", help="scan-path faults that the serial grade of the tester's shift detects")
     parser.add_argument("--bist-grade", help="macro-pin faults that the memory BIST grade detects")
+    parser.add_argument("--netlist", help="netlist the grades must have been made on")
     parser.add_argument("--setup-cycles", type=int, default=9, help="vectors of the STIL test_setup")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--json", required=True)
@@ -367,13 +386,16 @@ def main():
     # serial grade of the tester's shift. The production test adds memory BIST.
     moved = {}
     scan_codes = dict(codes)
+    if (args.shift_grade or args.bist_grade) and not args.netlist:
+        fail("a grade needs --netlist")
     if args.shift_grade:
-        moved["SP-TS"] = read_grade(args.shift_grade, "SP-TS", faults, codes)
+        moved["SP-TS"] = read_grade(args.shift_grade, "SP-TS", faults, codes,
+                                    {"netlist": args.netlist, "patterns": args.patterns})
         for fid in moved["SP-TS"]:
             scan_codes[fid] = "SP-TS"
     production_codes = dict(scan_codes)
     if args.bist_grade:
-        moved["MB"] = read_grade(args.bist_grade, "MB", faults, scan_codes)
+        moved["MB"] = read_grade(args.bist_grade, "MB", faults, scan_codes, {"netlist": args.netlist})
         for fid in moved["MB"]:
             production_codes[fid] = "MB"
     scan = summarize(faults, scan_codes, units, group_sites)
