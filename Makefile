@@ -29,6 +29,8 @@ include atpg/release.mk
 include tools/atpg_replay.mk
 include tools/atpg_faults.mk
 include tools/atpg_rtl.mk
+include atpg/bist.mk
+include tools/atpg_bist.mk
 
 .PHONY: help test ci model-check bench-signoff early floorplan-check place-checks signoff own-checks release-1.0 \
 	release-1.1 views pattern-checks
@@ -47,6 +49,8 @@ help:
 	@echo "make pattern-checks  STIL read-back and the replay of the pattern set on the routed netlist"
 	@echo "make fault-check     forced-fault cross-check of the pattern set on the routed netlist"
 	@echo "make rtl-replay rtl-replay-mutant  the pattern set on the release RTL and on one RTL mutant"
+	@echo "make bist-grade  memory BIST grade of every macro-pin fault on the routed netlist"
+	@echo "make bist-grade-check bist-grade-bad  the grade against sampled faults on the release RTL, and a spoiled grade refused"
 
 # Reference model and its generated cases
 model-check:
