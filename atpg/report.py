@@ -365,7 +365,8 @@ def main():
     parser.add_argument("--groups", help="JSON of named fault-site groups (reset logic and the like)")
     parser.add_argument("--shift-grade", help="scan-path faults that the serial grade of the tester's shift detects")
     parser.add_argument("--bist-grade", help="macro-pin faults that the memory BIST grade detects")
-    parser.add_argument("--netlist", help="netlist the grades must have been made on")
+    parser.add_argument("--netlist", help="netlist the serial grade must have been made on")
+    parser.add_argument("--bist-netlist", help="netlist, with its physical cells, that the BIST grade ran on")
     parser.add_argument("--setup-cycles", type=int, default=9, help="vectors of the STIL test_setup")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--json", required=True)
@@ -386,8 +387,8 @@ def main():
     # serial grade of the tester's shift. The production test adds memory BIST.
     moved = {}
     scan_codes = dict(codes)
-    if (args.shift_grade or args.bist_grade) and not args.netlist:
-        fail("a grade needs --netlist")
+    if (args.shift_grade and not args.netlist) or (args.bist_grade and not args.bist_netlist):
+        fail("a grade needs the netlist it was made on")
     if args.shift_grade:
         moved["SP-TS"] = read_grade(args.shift_grade, "SP-TS", faults, codes,
                                     {"netlist": args.netlist, "patterns": args.patterns})
@@ -395,7 +396,7 @@ def main():
             scan_codes[fid] = "SP-TS"
     production_codes = dict(scan_codes)
     if args.bist_grade:
-        moved["MB"] = read_grade(args.bist_grade, "MB", faults, scan_codes, {"netlist": args.netlist})
+        moved["MB"] = read_grade(args.bist_grade, "MB", faults, scan_codes, {"netlist": args.bist_netlist})
         for fid in moved["MB"]:
             production_codes[fid] = "MB"
     scan = summarize(faults, scan_codes, units, group_sites)
