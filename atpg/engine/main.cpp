@@ -24,7 +24,9 @@ const char* usage =
     "            [--patterns-out OUT] [--fill-seed S] [--reverse] [--threads 8]\n"
     "  cubes     --model M --cubes IN --patterns OUT\n"
     "  crosscheck --model M --faults F --targets T --patterns IN [--sample 500] [--threads 8]\n"
-    "  serial    --model M --faults F --targets T --grades OUT [--word-log OUT] [--plain] [--threads 8]\n";
+    "  serial    --model M --faults F --targets T --grades OUT [--word-log OUT] [--plain] [--threads 8]\n"
+    "  serial-patterns --model M --faults F --targets T --patterns IN --grades OUT [--curve OUT]\n"
+    "            [--stop-after 0] [--max-patterns 0] [--setup-pulses 8] [--plain] [--threads 8]\n";
 
 struct Options {
     std::map<std::string, std::string> values;
@@ -493,6 +495,73 @@ int command_serial(const Options& options)
     return 0;
 }
 
+void report_progress(int graded, int detected, double seconds)
+{
+    if (graded % 100 == 0 || graded <= 10) {
+        std::printf("graded %d detected %d seconds %.1f\n", graded, detected, seconds);
+        std::fflush(stdout);
+    }
+}
+
+// Scan path faults against the pattern set shifted in the tester's order
+int command_serial_patterns(const Options& options)
+{
+    auto start = std::chrono::steady_clock::now();
+    Model model = load(options, true);
+    std::vector<int> targets = read_targets(options.get("targets"), model);
+    PatternSet set = read_patterns(options.get("patterns"), model);
+    TesterOptions tester;
+    tester.setup_pulses = std::stoi(options.get("setup-pulses", "8"));
+    tester.stop_after = std::stoi(options.get("stop-after", "0"));
+    tester.max_patterns = std::stoi(options.get("max-patterns", "0"));
+    tester.threads = threads_of(options);
+    tester.plain = options.has("plain");
+    if (tester.setup_pulses < 0 || tester.stop_after < 0 || tester.max_patterns < 0)
+        throw std::runtime_error("--setup-pulses, --stop-after and --max-patterns must not be negative");
+    Machine machine(model);
+    std::printf("setup targets %zu patterns %zu seconds %.2f\n", targets.size(), set.patterns.size(),
+                seconds_since(start));
+    std::fflush(stdout);
+    TesterRun run = tester_simulate(machine, targets, set, tester, report_progress);
+
+    std::ofstream out(options.get("grades"));
+    out << "# fid verdict pattern chain position cycle wrong unknown first_unknown\n";
+    int detected = 0, possible = 0;
+    for (size_t i = 0; i < targets.size(); ++i) {
+        const TesterResult& result = run.results[i];
+        std::string first_unknown = result.first_unknown < 0 ? "-" : std::to_string(result.first_unknown);
+        if (result.pattern >= 0) {
+            out << targets[i] << " DT " << result.pattern << ' ' << result.chain << ' ' << result.position << ' '
+                << result.cycle << ' ' << result.wrong << ' ' << result.unknown << ' ' << first_unknown << '\n';
+            ++detected;
+        } else {
+            const char* verdict = result.unknown ? " PT" : " ND";
+            possible += result.unknown > 0;
+            out << targets[i] << verdict << " - - - - 0 " << result.unknown << ' ' << first_unknown << '\n';
+        }
+    }
+    if (!out)
+        throw LoadError(options.get("grades") + ": write failed");
+    if (options.has("curve")) {
+        std::ofstream curve(options.get("curve"));
+        curve << "# pattern graded new detected\n";
+        int total = 0;
+        for (int u = 0; u < run.graded; ++u) {
+            total += run.new_per_pattern[u];
+            curve << set.patterns[u].number << ' ' << u + 1 << ' ' << run.new_per_pattern[u] << ' ' << total << '\n';
+        }
+        if (!curve)
+            throw LoadError(options.get("curve") + ": write failed");
+    }
+    int last = run.graded > 0 ? set.patterns[run.graded - 1].number : -1;
+    std::printf("serial-patterns faults %zu dt %d pt %d nd %zu graded %d last_pattern %d stopped_by_rule %d "
+                "words %d heavy_faults %d captures %lld node_cycles %lld setup_seconds %.2f seconds %.2f\n",
+                targets.size(), detected, possible, targets.size() - detected - possible, run.graded, last,
+                int(run.stopped_by_rule), run.words, run.heavy_faults, run.captures, run.node_cycles,
+                run.setup_seconds, run.seconds);
+    return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -523,6 +592,9 @@ int main(int argc, char** argv)
             return command_crosscheck(parse_options(argc, argv, with({"sample"}), {}));
         if (command == "cubes")
             return command_cubes(parse_options(argc, argv, with({"cubes"}), {}));
+        if (command == "serial-patterns")
+            return command_serial_patterns(parse_options(
+                argc, argv, with({"curve", "stop-after", "max-patterns", "setup-pulses"}), {"plain"}));
         if (command == "serial")
             return command_serial(parse_options(argc, argv, with({"word-log"}), {"plain"}));
         std::fputs(usage, stderr);

@@ -71,6 +71,8 @@ char bit_char(int8_t v) { return v == V0 ? '0' : v == V1 ? '1' : 'X'; }
 
 }  // namespace
 
+Word3 capture_input(Role role) { return capture_constant(role); }
+
 std::vector<int> model_chain_lengths(const Model& model)
 {
     std::vector<int> lengths;

@@ -201,6 +201,44 @@ struct SerialStats {
 std::vector<SerialResult> serial_simulate(const Machine& machine, const std::vector<int>& fault_ids, int threads,
                                           SerialStats& stats, bool plain = false);
 
+// Serial fault simulation of a pattern set in the tester's order: the setup pulses, then every
+// pattern's load shifted in while the one before it is unloaded, with its capture cycle after it
+struct TesterOptions {
+    int setup_pulses = 8;
+    int stop_after = 0;
+    int max_patterns = 0;
+    int threads = 1;
+    bool plain = false;
+};
+
+struct TesterResult {
+    int pattern = -1;
+    int cycle = -1;
+    int chain = -1;
+    int position = -1;
+    int wrong = 0;
+    long unknown = 0;
+    int first_unknown = -1;
+};
+
+struct TesterRun {
+    std::vector<TesterResult> results;
+    std::vector<int> new_per_pattern;
+    int graded = 0;
+    int words = 0;
+    int heavy_faults = 0;
+    bool stopped_by_rule = false;
+    long long node_cycles = 0;
+    long long captures = 0;
+    double setup_seconds = 0;
+    double seconds = 0;
+};
+
+TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_ids, const PatternSet& set,
+                          const TesterOptions& options, void (*progress)(int graded, int detected, double seconds));
+
+Word3 capture_input(Role role);
+
 bool shift_transparent(const std::vector<Word3>& shift_values, const Fault& fault);
 std::vector<Word3> shift_constants(const Machine& machine);
 

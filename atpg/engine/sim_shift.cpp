@@ -5,7 +5,10 @@
 #include <chrono>
 #include <climits>
 #include <functional>
+#include <memory>
+#include <mutex>
 #include <numeric>
+#include <string>
 #include <thread>
 #include <tuple>
 
@@ -268,6 +271,79 @@ public:
             if (input.force >= 0)
                 apply(value, forces[input.force]);
         }
+        evaluate();
+    }
+
+    // scan_bits holds the value applied at each chain's scan input in this cycle
+    void cycle(const int8_t* scan_bits)
+    {
+        for (auto& input : inputs) {
+            Word3& value = values[input.local];
+            value = word_of(scan_bits[input.chain]);
+            if (input.force >= 0)
+                apply(value, forces[input.force]);
+        }
+        evaluate();
+    }
+
+    // One capture cycle of the whole design with scan_en at 0, for every copy, from the states the
+    // runner holds. The shift program stays valid after it, since its constants hold for any state.
+    void capture(int8_t tms, int8_t tdi, std::vector<Word3>& full)
+    {
+        full.resize(model.node_count());
+        for (auto& input : model.inputs) {
+            if (input.role == Role::Tms)
+                full[input.node] = word_of(tms);
+            else if (input.role == Role::Tdi)
+                full[input.node] = word_of(tdi);
+            else
+                full[input.node] = capture_input(input.role);
+        }
+        for (auto& constant : model.constants)
+            full[constant.node] = word_of(constant.value);
+        for (auto& unknown : model.unknowns)
+            full[unknown.node] = word_of(VX);
+        for (auto& flop : model.flops)
+            full[flop.state] = node_value(flop.state);
+        for (int node : forced_nodes)
+            if (!is_gate(model.op[node]))
+                apply(full[node], forces[force_of[node]]);
+        for (int node : model.order) {
+            Op op = model.op[node];
+            if (!is_gate(op))
+                continue;
+            Word3 result = eval_word(op, model.fanins(node), full.data());
+            if (force_of[node] >= 0)
+                apply(result, forces[force_of[node]]);
+            full[node] = result;
+        }
+
+        std::vector<std::pair<int, Word3>> next;
+        next.reserve(model.flops.size());
+        for (auto& flop : model.flops) {
+            Word3 value = full[flop.next];
+            if (force_of[flop.state] >= 0)
+                apply(value, forces[force_of[flop.state]]);
+            next.push_back({flop.state, value});
+        }
+        set_states(next);
+    }
+
+    // New values for flop states, which restart the delay lines
+    void set_states(const std::vector<std::pair<int, Word3>>& states)
+    {
+        for (int i = 0; i < int(latches.size()); ++i)
+            values[latches[i].state] = state_value(latches[i].state);
+        for (auto& entry : states) {
+            if (local_of[entry.first] < 0 || local_of[entry.first] >= int(latches.size()))
+                throw LoadError("flop state node " + std::to_string(entry.first) + " is not in the shift program");
+            values[local_of[entry.first]] = entry.second;
+        }
+        build_delay_lines(int(latches.size()));
+    }
+
+    void evaluate()
+    {
         Word3* value = values.data();
         const int* list = fanins.data();
         for (const Step& step : steps) {
@@ -922,6 +998,356 @@ std::vector<SerialResult> serial_simulate(const Machine& machine, const std::vec
     }
     stats.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start_time).count();
     return results;
+}
+
+}  // namespace tre
+
+namespace tre {
+
+namespace {
+
+// Held value of each chain cell when 0 is shifted in, and the scan_out pin against the held value
+struct ChainPolarity {
+    std::vector<std::vector<int8_t>> load;
+    std::vector<std::vector<int8_t>> unload;
+};
+
+ChainPolarity probe_polarity(const Machine& machine, const ShiftBase& base, int shift)
+{
+    const Model& model = machine.model;
+    ShiftRunner runner(machine, base);
+    runner.start({});
+    runner.prepare(1, true);
+    int chains = model.chain_count();
+    std::vector<int8_t> zeros(chains, V0);
+    for (int cycle = 0; cycle < shift; ++cycle) {
+        runner.cycle(zeros.data());
+        runner.latch();
+    }
+
+    ChainPolarity polarity;
+    polarity.load.resize(chains);
+    polarity.unload.resize(chains);
+    for (int c = 0; c < chains; ++c) {
+        polarity.load[c].resize(model.chain_length(c));
+        polarity.unload[c].resize(model.chain_length(c));
+        for (int p = 0; p < model.chain_length(c); ++p) {
+            const Flop& flop = model.flops[model.chains[c][p]];
+            Word3 state = runner.node_value(flop.state);
+            if (!((state.one | state.zero) & 1))
+                throw LoadError("a shift of zeros leaves " + flop.instance + " unknown");
+            polarity.load[c][p] = int8_t(int(state.one & 1) ^ int(flop.held));
+        }
+    }
+    for (int cycle = 0; cycle < shift; ++cycle) {
+        runner.cycle(zeros.data());
+        for (int c = 0; c < chains; ++c) {
+            int length = model.chain_length(c);
+            if (cycle >= length)
+                continue;
+            Word3 out = runner.output(c);
+            if (!((out.one | out.zero) & 1))
+                throw LoadError("scan_out of chain " + std::to_string(c) + " unknown after a load of zeros");
+            int position = length - 1 - cycle;
+            polarity.unload[c][position] = int8_t(int(out.one & 1) ^ polarity.load[c][position]);
+        }
+        runner.latch();
+    }
+    return polarity;
+}
+
+// What the tester applies and expects in one load_unload: shift cycle major, chain minor
+struct ScanStep {
+    std::vector<int8_t> scan_in;
+    std::vector<int8_t> expect;
+};
+
+void scan_step(const Model& model, const ChainPolarity& polarity, const PatternSet& set, int shift, int load,
+               int unload, ScanStep& step)
+{
+    int chains = model.chain_count();
+    step.scan_in.assign(size_t(shift) * chains, V0);
+    step.expect.assign(size_t(shift) * chains, VX);
+    for (int c = 0; c < chains; ++c) {
+        int length = model.chain_length(c);
+        if (load >= 0) {
+            const Pattern& pattern = set.patterns[load];
+            for (int p = 0; p < length; ++p) {
+                int8_t held = pattern.load[c][p];
+                if (held == VX)
+                    throw LoadError("pattern " + std::to_string(pattern.number) + " has an unfilled load bit");
+                step.scan_in[size_t(shift - 1 - p) * chains + c] = int8_t(held ^ polarity.load[c][p]);
+            }
+        }
+        if (unload >= 0) {
+            const Pattern& pattern = set.patterns[unload];
+            if (int(pattern.unload[c].size()) != length)
+                throw LoadError("pattern " + std::to_string(pattern.number) + " has no unload of chain " +
+                                std::to_string(c));
+            for (int p = 0; p < length; ++p) {
+                int8_t held = pattern.unload[c][p];
+                if (held != VX)
+                    step.expect[size_t(length - 1 - p) * chains + c] = int8_t(held ^ polarity.unload[c][p]);
+            }
+        }
+    }
+}
+
+struct TesterWord {
+    std::unique_ptr<ShiftRunner> runner;
+    int first = 0;
+    int count = 0;
+    uint64_t pending = 0;
+    uint64_t detecting = 0;
+    int prepared = 0;
+    long long node_cycles = 0;
+    long long captures = 0;
+    std::vector<Word3> full;
+};
+
+}  // namespace
+
+TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_ids, const PatternSet& set,
+                          const TesterOptions& options, void (*progress)(int graded, int detected, double seconds))
+{
+    auto start_time = std::chrono::steady_clock::now();
+    auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_time).count(); };
+    const Model& model = machine.model;
+    ShiftBase base = ShiftRunner::build_base(machine, options.plain);
+    const std::vector<int>& rank = base.rank;
+    int shift = model.max_chain_length();
+    int chains = model.chain_count();
+    for (int id : fault_ids)
+        if (model.fault(id).node < 0)
+            throw LoadError("scan path fault " + std::to_string(id) + " has no node to simulate");
+    if (set.patterns.empty())
+        throw LoadError("no patterns to shift");
+    int total = int(set.patterns.size());
+    int limit = options.max_patterns > 0 ? std::min(total, options.max_patterns) : total;
+    ChainPolarity polarity = probe_polarity(machine, base, shift);
+
+    // Words in node order, with the few faults that make most of the design switch in words of their own
+    const int per_word = 63;
+    std::vector<int> sorted(fault_ids.size());
+    std::iota(sorted.begin(), sorted.end(), 0);
+    std::stable_sort(sorted.begin(), sorted.end(), [&](int a, int b) {
+        return rank[model.fault(fault_ids[a]).node] < rank[model.fault(fault_ids[b]).node];
+    });
+    auto stuck_of = [&](int first, int count) {
+        std::vector<std::pair<int, Force>> stuck;
+        for (int k = 0; k < count; ++k) {
+            const Fault& fault = model.fault(fault_ids[sorted[first + k]]);
+            uint64_t bit = uint64_t(1) << (k + 1);
+            stuck.push_back({fault.node, {bit, fault.stuck ? bit : 0}});
+        }
+        return stuck;
+    };
+    auto live_of = [](int count) { return count == 63 ? all_bits : (uint64_t(1) << (count + 1)) - 1; };
+    int pool_size = std::max(1, options.threads);
+    auto parallel = [&](int jobs, const std::function<void(int)>& body) {
+        std::atomic<int> next_job{0};
+        std::string error;
+        std::mutex error_lock;
+        auto loop = [&]() {
+            for (int job = next_job++; job < jobs; job = next_job++) {
+                try {
+                    body(job);
+                } catch (const std::exception& caught) {
+                    std::lock_guard<std::mutex> guard(error_lock);
+                    if (error.empty())
+                        error = caught.what();
+                    next_job = jobs;
+                }
+            }
+        };
+        std::vector<std::thread> pool;
+        for (int t = 1; t < std::min(pool_size, jobs); ++t)
+            pool.emplace_back(loop);
+        loop();
+        for (auto& thread : pool)
+            thread.join();
+        if (!error.empty())
+            throw LoadError(error);
+    };
+
+    int good_size = 0;
+    {
+        ShiftRunner runner(machine, base);
+        runner.start({});
+        runner.prepare(1, true);
+        good_size = runner.program_size();
+    }
+    int heavy_size = std::max(2 * good_size, model.node_count() / 20);
+    std::vector<uint8_t> heavy(sorted.size(), 0);
+    {
+        int first_words = int((sorted.size() + per_word - 1) / per_word);
+        parallel(first_words, [&](int word) {
+            ShiftRunner runner(machine, base);
+            int first = word * per_word;
+            int count = std::min(per_word, int(sorted.size()) - first);
+            runner.start(stuck_of(first, count));
+            runner.prepare(live_of(count), true);
+            if (runner.program_size() <= heavy_size)
+                return;
+            for (int k = 0; k < count; ++k) {
+                runner.start(stuck_of(first + k, 1));
+                runner.prepare(3, true);
+                heavy[first + k] = runner.program_size() > heavy_size;
+            }
+        });
+    }
+    std::vector<int> grouped;
+    for (size_t i = 0; i < sorted.size(); ++i)
+        if (!heavy[i])
+            grouped.push_back(sorted[i]);
+    for (size_t i = 0; i < sorted.size(); ++i)
+        if (heavy[i])
+            grouped.push_back(sorted[i]);
+    sorted = grouped;
+
+    TesterRun run;
+    run.heavy_faults = int(std::count(heavy.begin(), heavy.end(), 1));
+    run.results.assign(fault_ids.size(), TesterResult{});
+    run.new_per_pattern.assign(total, 0);
+
+    // Every copy starts with the chains unknown and the flops outside them settled, then takes the setup pulses
+    std::vector<std::pair<int, Word3>> outside;
+    for (auto& flop : model.flops)
+        if (flop.chain < 0)
+            outside.push_back({flop.state, machine.settled[flop.index]});
+    int word_count = int((sorted.size() + per_word - 1) / per_word);
+    std::vector<TesterWord> words(word_count);
+    std::vector<int8_t> zeros(chains, V0);
+    parallel(word_count, [&](int w) {
+        TesterWord& word = words[w];
+        word.first = w * per_word;
+        word.count = std::min(per_word, int(sorted.size()) - word.first);
+        word.runner.reset(new ShiftRunner(machine, base));
+        word.pending = live_of(word.count) & ~uint64_t(1);
+        word.prepared = word.count;
+        word.runner->start(stuck_of(word.first, word.count));
+        word.runner->prepare(word.pending | 1, true);
+        word.runner->set_states(outside);
+        for (int pulse = 0; pulse < options.setup_pulses; ++pulse) {
+            word.runner->cycle(zeros.data());
+            word.runner->latch();
+        }
+    });
+    run.words = word_count;
+    run.setup_seconds = elapsed();
+
+    // Step k shifts in the load of pattern k while pattern k - 1 is unloaded, after the capture of k - 1
+    ScanStep step;
+    int detected = 0;
+    int last_gain = -1;
+    for (int k = 0;; ++k) {
+        int load = k < total ? k : -1;
+        int unload = k - 1;
+        bool capture = unload >= 0 && set.patterns[unload].kind != "integrity";
+        scan_step(model, polarity, set, shift, load, unload, step);
+        std::vector<int> active;
+        for (int w = 0; w < word_count; ++w)
+            if (words[w].pending)
+                active.push_back(w);
+        std::vector<int> found(word_count, 0);
+        parallel(int(active.size()), [&](int job) {
+            TesterWord& word = words[active[job]];
+            ShiftRunner& runner = *word.runner;
+            if (capture) {
+                const Pattern& pattern = set.patterns[unload];
+                runner.capture(pattern.tms, pattern.tdi, word.full);
+                ++word.captures;
+            }
+            for (int cycle = 0; cycle < shift; ++cycle) {
+                runner.cycle(&step.scan_in[size_t(cycle) * chains]);
+                word.node_cycles += runner.program_size();
+                if (unload >= 0) {
+                    uint64_t watch = word.pending | word.detecting;
+                    for (int c = 0; c < chains; ++c) {
+                        int8_t wanted = step.expect[size_t(cycle) * chains + c];
+                        if (wanted == VX)
+                            continue;
+                        Word3 out = runner.output(c);
+                        if (!(((wanted == V1 ? out.one : out.zero) >> 0) & 1))
+                            throw LoadError("the fault-free machine unloads pattern " +
+                                            std::to_string(set.patterns[unload].number) + " chain " +
+                                            std::to_string(c) + " cycle " + std::to_string(cycle) +
+                                            " unlike the pattern set");
+                        uint64_t differ = (wanted == V1 ? out.zero : out.one) & watch;
+                        uint64_t unknown = ~(out.one | out.zero) & watch;
+                        while (differ) {
+                            int bit = __builtin_ctzll(differ);
+                            differ &= differ - 1;
+                            TesterResult& result = run.results[sorted[word.first + bit - 1]];
+                            if ((word.pending >> bit) & 1) {
+                                result.pattern = set.patterns[unload].number;
+                                result.cycle = cycle;
+                                result.chain = c;
+                                result.position = model.chain_length(c) - 1 - cycle;
+                                word.pending &= ~(uint64_t(1) << bit);
+                                word.detecting |= uint64_t(1) << bit;
+                            }
+                            ++result.wrong;
+                        }
+                        while (unknown) {
+                            int bit = __builtin_ctzll(unknown);
+                            unknown &= unknown - 1;
+                            TesterResult& result = run.results[sorted[word.first + bit - 1]];
+                            if (result.first_unknown < 0)
+                                result.first_unknown = set.patterns[unload].number;
+                            ++result.unknown;
+                        }
+                    }
+                }
+                runner.latch();
+            }
+
+            // The fault-free copy must hold exactly the load
+            if (load >= 0)
+                for (auto& flop : model.flops) {
+                    if (flop.chain < 0)
+                        continue;
+                    int8_t held = set.patterns[load].load[flop.chain][flop.position];
+                    Word3 state = runner.node_value(flop.state);
+                    uint64_t bit = (held ^ int(flop.held)) ? state.one : state.zero;
+                    if (!(bit & 1))
+                        throw LoadError("the fault-free machine does not hold the load of pattern " +
+                                        std::to_string(set.patterns[load].number) + " in " + flop.instance);
+                }
+
+            found[active[job]] = __builtin_popcountll(word.detecting);
+            word.detecting = 0;
+            int left = __builtin_popcountll(word.pending);
+            if (left && 2 * left <= word.prepared && !options.plain) {
+                runner.prepare(word.pending | 1, true);
+                word.prepared = left;
+            }
+        });
+
+        if (unload < 0)
+            continue;
+        int gained = std::accumulate(found.begin(), found.end(), 0);
+        run.new_per_pattern[unload] = gained;
+        detected += gained;
+        if (gained)
+            last_gain = unload;
+        run.graded = unload + 1;
+        if (progress)
+            progress(run.graded, detected, elapsed());
+        bool rule = options.stop_after > 0 && unload - last_gain >= options.stop_after;
+        bool none_left = detected == int(fault_ids.size());
+        if (load < 0 || run.graded >= limit || rule || none_left) {
+            run.stopped_by_rule = rule;
+            break;
+        }
+    }
+    run.new_per_pattern.resize(run.graded);
+    for (auto& word : words) {
+        run.node_cycles += word.node_cycles;
+        run.captures += word.captures;
+    }
+    run.seconds = elapsed();
+    return run;
 }
 
 }  // namespace tre
