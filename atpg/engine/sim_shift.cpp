@@ -4,6 +4,7 @@
 #include <atomic>
 #include <chrono>
 #include <climits>
+#include <condition_variable>
 #include <functional>
 #include <memory>
 #include <mutex>
@@ -1100,9 +1101,19 @@ struct TesterWord {
     uint64_t pending = 0;
     uint64_t detecting = 0;
     int prepared = 0;
+    int next_step = 0;
+    bool busy = false;
+    bool done = false;
     long long node_cycles = 0;
     long long captures = 0;
     std::vector<Word3> full;
+};
+
+// Per fault, by pattern index: detection, unknown bits so far, and where they first showed
+struct TesterTrace {
+    int detected_at = -1;
+    int first_unknown_at = -1;
+    std::vector<std::pair<int, long>> unknown_after;
 };
 
 }  // namespace
@@ -1236,112 +1247,208 @@ TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_
     run.words = word_count;
     run.setup_seconds = elapsed();
 
-    // Step k shifts in the load of pattern k while pattern k - 1 is unloaded, after the capture of k - 1
-    ScanStep step;
-    int detected = 0;
+    // Step k shifts in the load of pattern k while pattern k - 1 is unloaded, after the capture of k - 1.
+    // Words go at their own pace, up to a window ahead of the slowest, and a pattern's count of new
+    // detections is complete once every word has unloaded it.
+    std::vector<TesterTrace> traces(fault_ids.size());
+    std::vector<int> found_at(total, 0);
+    const int window = 32;
+    int stop_at = -1;
+    int checked = -1;
     int last_gain = -1;
-    for (int k = 0;; ++k) {
+    int detected = 0;
+    std::mutex lock;
+    std::condition_variable wake;
+    std::string error;
+
+    auto run_step = [&](TesterWord& word, int k, ScanStep& step) {
+        ShiftRunner& runner = *word.runner;
         int load = k < total ? k : -1;
         int unload = k - 1;
-        bool capture = unload >= 0 && set.patterns[unload].kind != "integrity";
         scan_step(model, polarity, set, shift, load, unload, step);
-        std::vector<int> active;
-        for (int w = 0; w < word_count; ++w)
-            if (words[w].pending)
-                active.push_back(w);
-        std::vector<int> found(word_count, 0);
-        parallel(int(active.size()), [&](int job) {
-            TesterWord& word = words[active[job]];
-            ShiftRunner& runner = *word.runner;
-            if (capture) {
-                const Pattern& pattern = set.patterns[unload];
-                runner.capture(pattern.tms, pattern.tdi, word.full);
-                ++word.captures;
-            }
-            for (int cycle = 0; cycle < shift; ++cycle) {
-                runner.cycle(&step.scan_in[size_t(cycle) * chains]);
-                word.node_cycles += runner.program_size();
-                if (unload >= 0) {
-                    uint64_t watch = word.pending | word.detecting;
-                    for (int c = 0; c < chains; ++c) {
-                        int8_t wanted = step.expect[size_t(cycle) * chains + c];
-                        if (wanted == VX)
-                            continue;
-                        Word3 out = runner.output(c);
-                        if (!(((wanted == V1 ? out.one : out.zero) >> 0) & 1))
-                            throw LoadError("the fault-free machine unloads pattern " +
-                                            std::to_string(set.patterns[unload].number) + " chain " +
-                                            std::to_string(c) + " cycle " + std::to_string(cycle) +
-                                            " unlike the pattern set");
-                        uint64_t differ = (wanted == V1 ? out.zero : out.one) & watch;
-                        uint64_t unknown = ~(out.one | out.zero) & watch;
-                        while (differ) {
-                            int bit = __builtin_ctzll(differ);
-                            differ &= differ - 1;
-                            TesterResult& result = run.results[sorted[word.first + bit - 1]];
-                            if ((word.pending >> bit) & 1) {
-                                result.pattern = set.patterns[unload].number;
-                                result.cycle = cycle;
-                                result.chain = c;
-                                result.position = model.chain_length(c) - 1 - cycle;
-                                word.pending &= ~(uint64_t(1) << bit);
-                                word.detecting |= uint64_t(1) << bit;
-                            }
-                            ++result.wrong;
+        if (unload >= 0 && set.patterns[unload].kind != "integrity") {
+            const Pattern& pattern = set.patterns[unload];
+            runner.capture(pattern.tms, pattern.tdi, word.full);
+            ++word.captures;
+        }
+        for (int cycle = 0; cycle < shift; ++cycle) {
+            runner.cycle(&step.scan_in[size_t(cycle) * chains]);
+            word.node_cycles += runner.program_size();
+            if (unload >= 0) {
+                uint64_t watch = word.pending | word.detecting;
+                for (int c = 0; c < chains; ++c) {
+                    int8_t wanted = step.expect[size_t(cycle) * chains + c];
+                    if (wanted == VX)
+                        continue;
+                    Word3 out = runner.output(c);
+                    if (!((wanted == V1 ? out.one : out.zero) & 1))
+                        throw LoadError("the fault-free machine unloads pattern " +
+                                        std::to_string(set.patterns[unload].number) + " chain " + std::to_string(c) +
+                                        " cycle " + std::to_string(cycle) + " unlike the pattern set");
+                    uint64_t differ = (wanted == V1 ? out.zero : out.one) & watch;
+                    uint64_t unknown = ~(out.one | out.zero) & watch;
+                    while (differ) {
+                        int bit = __builtin_ctzll(differ);
+                        differ &= differ - 1;
+                        int index = sorted[word.first + bit - 1];
+                        TesterResult& result = run.results[index];
+                        if ((word.pending >> bit) & 1) {
+                            traces[index].detected_at = unload;
+                            result.cycle = cycle;
+                            result.chain = c;
+                            result.position = model.chain_length(c) - 1 - cycle;
+                            word.pending &= ~(uint64_t(1) << bit);
+                            word.detecting |= uint64_t(1) << bit;
                         }
-                        while (unknown) {
-                            int bit = __builtin_ctzll(unknown);
-                            unknown &= unknown - 1;
-                            TesterResult& result = run.results[sorted[word.first + bit - 1]];
-                            if (result.first_unknown < 0)
-                                result.first_unknown = set.patterns[unload].number;
-                            ++result.unknown;
-                        }
+                        ++result.wrong;
+                    }
+                    while (unknown) {
+                        int bit = __builtin_ctzll(unknown);
+                        unknown &= unknown - 1;
+                        int index = sorted[word.first + bit - 1];
+                        if (traces[index].first_unknown_at < 0)
+                            traces[index].first_unknown_at = unload;
+                        ++run.results[index].unknown;
                     }
                 }
-                runner.latch();
+            }
+            runner.latch();
+        }
+
+        // The fault-free copy must hold exactly the load
+        if (load >= 0)
+            for (auto& flop : model.flops) {
+                if (flop.chain < 0)
+                    continue;
+                int8_t held = set.patterns[load].load[flop.chain][flop.position];
+                Word3 state = runner.node_value(flop.state);
+                uint64_t bit = (held ^ int(flop.held)) ? state.one : state.zero;
+                if (!(bit & 1))
+                    throw LoadError("the fault-free machine does not hold the load of pattern " +
+                                    std::to_string(set.patterns[load].number) + " in " + flop.instance);
             }
 
-            // The fault-free copy must hold exactly the load
-            if (load >= 0)
-                for (auto& flop : model.flops) {
-                    if (flop.chain < 0)
-                        continue;
-                    int8_t held = set.patterns[load].load[flop.chain][flop.position];
-                    Word3 state = runner.node_value(flop.state);
-                    uint64_t bit = (held ^ int(flop.held)) ? state.one : state.zero;
-                    if (!(bit & 1))
-                        throw LoadError("the fault-free machine does not hold the load of pattern " +
-                                        std::to_string(set.patterns[load].number) + " in " + flop.instance);
-                }
-
-            found[active[job]] = __builtin_popcountll(word.detecting);
-            word.detecting = 0;
-            int left = __builtin_popcountll(word.pending);
-            if (left && 2 * left <= word.prepared && !options.plain) {
-                runner.prepare(word.pending | 1, true);
-                word.prepared = left;
+        if (unload >= 0)
+            for (int bit = 1; bit <= word.count; ++bit) {
+                int index = sorted[word.first + bit - 1];
+                long unknown = run.results[index].unknown;
+                auto& after = traces[index].unknown_after;
+                if (unknown && (after.empty() || after.back().second != unknown))
+                    after.push_back({unload, unknown});
             }
-        });
+        int found = __builtin_popcountll(word.detecting);
+        word.detecting = 0;
+        int left = __builtin_popcountll(word.pending);
+        if (left && 2 * left <= word.prepared && !options.plain) {
+            runner.prepare(word.pending | 1, true);
+            word.prepared = left;
+        }
+        return found;
+    };
 
-        if (unload < 0)
-            continue;
-        int gained = std::accumulate(found.begin(), found.end(), 0);
-        run.new_per_pattern[unload] = gained;
-        detected += gained;
-        if (gained)
-            last_gain = unload;
-        run.graded = unload + 1;
-        if (progress)
-            progress(run.graded, detected, elapsed());
-        bool rule = options.stop_after > 0 && unload - last_gain >= options.stop_after;
-        bool none_left = detected == int(fault_ids.size());
-        if (load < 0 || run.graded >= limit || rule || none_left) {
-            run.stopped_by_rule = rule;
-            break;
+    // Patterns whose counts are complete extend the curve, and the stop rule is tried on each. Called
+    // with the lock held.
+    auto advance = [&]() {
+        int frontier = INT_MAX;
+        for (auto& word : words)
+            if (!word.done)
+                frontier = std::min(frontier, word.next_step);
+        int complete = frontier == INT_MAX ? total : std::min(total, frontier - 1);
+        for (int u = checked + 1; u < complete && stop_at < 0; ++u) {
+            checked = u;
+            detected += found_at[u];
+            if (found_at[u])
+                last_gain = u;
+            if (progress)
+                progress(u + 1, detected, elapsed());
+            bool rule = options.stop_after > 0 && u - last_gain >= options.stop_after;
+            if (u + 1 >= limit || rule || detected == int(fault_ids.size())) {
+                stop_at = u;
+                run.stopped_by_rule = rule;
+            }
+        }
+    };
+
+    auto worker = [&]() {
+        ScanStep step;
+        std::unique_lock<std::mutex> guard(lock);
+        for (;;) {
+            if (!error.empty() || stop_at >= 0)
+                break;
+            int frontier = INT_MAX;
+            for (auto& word : words)
+                if (!word.done)
+                    frontier = std::min(frontier, word.next_step);
+            TesterWord* chosen = nullptr;
+            for (auto& word : words)
+                if (!word.done && !word.busy && word.next_step <= frontier + window &&
+                    (!chosen || word.next_step < chosen->next_step))
+                    chosen = &word;
+            bool anyone_busy = std::any_of(words.begin(), words.end(), [](const TesterWord& word) { return word.busy; });
+            if (!chosen) {
+                if (!anyone_busy)
+                    break;
+                wake.wait(guard);
+                continue;
+            }
+            chosen->busy = true;
+            int k = chosen->next_step;
+            guard.unlock();
+            int found = 0;
+            try {
+                found = run_step(*chosen, k, step);
+            } catch (const std::exception& caught) {
+                guard.lock();
+                if (error.empty())
+                    error = caught.what();
+                chosen->busy = false;
+                wake.notify_all();
+                break;
+            }
+            guard.lock();
+            chosen->busy = false;
+            if (k >= 1)
+                found_at[k - 1] += found;
+            chosen->next_step = k + 1;
+            if (!chosen->pending || k >= total)
+                chosen->done = true;
+            advance();
+            wake.notify_all();
+        }
+    };
+    std::vector<std::thread> pool;
+    for (int t = 1; t < pool_size; ++t)
+        pool.emplace_back(worker);
+    worker();
+    for (auto& thread : pool)
+        thread.join();
+    if (!error.empty())
+        throw LoadError(error);
+    if (stop_at < 0)
+        throw LoadError("the serial grade ended without a last pattern");
+
+    // Words that ran past the last pattern give back what they saw after it
+    run.graded = stop_at + 1;
+    run.new_per_pattern.assign(run.graded, 0);
+    for (size_t i = 0; i < traces.size(); ++i) {
+        TesterTrace& trace = traces[i];
+        TesterResult& result = run.results[i];
+        if (trace.detected_at > stop_at) {
+            trace.detected_at = -1;
+            result = TesterResult{};
+        }
+        long unknown = 0;
+        for (auto& entry : trace.unknown_after)
+            if (entry.first <= stop_at)
+                unknown = entry.second;
+        result.unknown = unknown;
+        if (trace.first_unknown_at >= 0 && trace.first_unknown_at <= stop_at)
+            result.first_unknown = set.patterns[trace.first_unknown_at].number;
+        if (trace.detected_at >= 0) {
+            result.pattern = set.patterns[trace.detected_at].number;
+            ++run.new_per_pattern[trace.detected_at];
         }
     }
-    run.new_per_pattern.resize(run.graded);
     for (auto& word : words) {
         run.node_cycles += word.node_cycles;
         run.captures += word.captures;
