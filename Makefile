@@ -25,6 +25,7 @@ STIL_FILE := $(ECO_VIEW_DIR)/tre_slice.stil
 RTL_REPLAY_DESCRIPTION := $(ECO_CHAIN_DESCRIPTION)
 include atpg/atpg.mk
 include atpg/stil.mk
+include atpg/serial.mk
 include atpg/release.mk
 include tools/atpg_replay.mk
 include tools/atpg_faults.mk

@@ -1,0 +1,45 @@
+# Serial grade of the scan-path faults over the pattern set in the tester's order
+# Included by the top Makefile after atpg/atpg.mk and atpg/stil.mk. Every input is a variable, so the
+# grade runs on another build's model, faults, claims and patterns as well.
+
+SERIAL_MODEL ?= $(ATPG_MODEL_DIR)/model.txt
+SERIAL_FAULTS ?= $(ATPG_FAULTS)
+SERIAL_STATUS ?= $(ATPG_PATTERN_DIR)/status.txt
+SERIAL_PATTERNS ?= $(ATPG_PATTERN_DIR)/patterns.txt
+SERIAL_TEST_DESCRIPTION ?= $(ATPG_TEST_DESCRIPTION)
+SERIAL_DATA ?= $(REPLAY_DATA)
+SERIAL_DIR ?= build/atpg/serial
+SERIAL_THREADS ?= 3
+SERIAL_CPUS ?= $(ATPG_CPUS)
+
+# The grade stops once this many patterns in a row have detected nothing new
+SERIAL_STOP_AFTER ?= 500
+
+$(SERIAL_DIR)/targets.txt: $(SERIAL_STATUS) $(SERIAL_FAULTS) atpg/serial_grade.py
+	@mkdir -p $(SERIAL_DIR)
+	python3 atpg/serial_grade.py targets --faults $(SERIAL_FAULTS) --status $(SERIAL_STATUS) --out $@
+
+$(SERIAL_DIR)/setup_pulses.txt: $(SERIAL_DATA)/pattern_replay_setup.svh $(SERIAL_TEST_DESCRIPTION) atpg/serial_grade.py
+	@mkdir -p $(SERIAL_DIR)
+	python3 atpg/serial_grade.py protocol --data $(SERIAL_DATA) --test-description $(SERIAL_TEST_DESCRIPTION) --out $@
+
+# Grades are written last, so they stand for a whole run
+$(SERIAL_DIR)/grades.txt: $(SERIAL_DIR)/targets.txt $(SERIAL_DIR)/setup_pulses.txt $(SERIAL_MODEL) $(SERIAL_PATTERNS) \
+		$(ATPG_ENGINE)
+	rm -f $@
+	taskset -c $(SERIAL_CPUS) $(ATPG_ENGINE) serial-patterns --model $(SERIAL_MODEL) --faults $(SERIAL_FAULTS) \
+		--targets $(SERIAL_DIR)/targets.txt --patterns $(SERIAL_PATTERNS) --grades $@.part \
+		--curve $(SERIAL_DIR)/curve.txt --stop-after $(SERIAL_STOP_AFTER) \
+		--setup-pulses $$(cat $(SERIAL_DIR)/setup_pulses.txt) --threads $(SERIAL_THREADS) > $(SERIAL_DIR)/run.log
+	@tail -1 $(SERIAL_DIR)/run.log
+	mv $@.part $@
+
+$(SERIAL_DIR)/summary.txt: $(SERIAL_DIR)/grades.txt atpg/serial_grade.py
+	python3 atpg/serial_grade.py report --faults $(SERIAL_FAULTS) --status $(SERIAL_STATUS) \
+		--targets $(SERIAL_DIR)/targets.txt --grades $(SERIAL_DIR)/grades.txt --curve $(SERIAL_DIR)/curve.txt \
+		--stop-after $(SERIAL_STOP_AFTER) --verdicts $(SERIAL_DIR)/verdicts.txt --out $@ \
+		--plot $(SERIAL_DIR)/curve.png
+
+serial-grade: $(SERIAL_DIR)/summary.txt
+
+.PHONY: serial-grade
