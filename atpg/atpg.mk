@@ -87,6 +87,7 @@ atpg-test: $(ATPG_ENGINE) $(ATPG_SOLVER) build/cells/asap7_R.v
 	@mkdir -p $(ATPG_TEST_DIR)
 	python3 atpg/tests/run_engine_tests.py --bin $(ATPG_ENGINE)
 	python3 atpg/tests/run_engine_tests.py --bin $(ATPG_ENGINE) --cases atpg/tests/engine/bad_full_adder --expect-fail
+	python3 atpg/tests/run_engine_tests.py --bin $(ATPG_ENGINE) --cases atpg/tests/engine/bad_tester_order --expect-fail
 	python3 atpg/tests/run_sat_tests.py --tool $(ATPG_SOLVER) --out $(ATPG_TEST_DIR)/sat
 	! python3 atpg/tests/run_sat_tests.py --tool $(ATPG_SOLVER) --cases atpg/tests/sat_wrong \
 		--out $(ATPG_TEST_DIR)/sat_wrong > $(ATPG_TEST_DIR)/sat_wrong.log 2>&1

@@ -19,6 +19,8 @@ CHECKS = [
     ("expected_unloads.txt", "fsim", "unloads.txt"),
     ("expected_integrity.txt", "integrity", "integrity.txt"),
     ("expected_serial.txt", "serial", "serial_grades.txt"),
+    ("expected_serial_patterns.txt", "serial-patterns", "serial_patterns.txt"),
+    ("expected_serial_curve.txt", "serial-patterns", "serial_curve.txt"),
 ]
 
 
@@ -55,6 +57,24 @@ def run_case(case, binary, threads, work):
     if "serial" in wanted:
         run([binary, "serial", *model, "--targets", work / "serial.txt", "--grades", work / "serial_grades.txt",
              "--threads", str(threads)])
+
+    if "serial-patterns" in wanted:
+        # The pruned program must give what a full evaluation of every cycle gives, at any thread count
+        targets = case / "serial_targets.txt" if (case / "serial_targets.txt").exists() else work / "serial.txt"
+        extra = (case / "serial_patterns_args.txt").read_text().split() \
+            if (case / "serial_patterns_args.txt").exists() else []
+        outputs = []
+        for count, plain in sorted({(1, False), (threads, False), (threads, True)}):
+            grades = work / f"serial_patterns_{count}_{int(plain)}.txt"
+            curve = work / f"serial_curve_{count}_{int(plain)}.txt"
+            run([binary, "serial-patterns", *model, "--targets", targets, "--patterns", case / "patterns.txt",
+                 "--grades", grades, "--curve", curve, "--threads", str(count), *extra,
+                 *(["--plain"] if plain else [])])
+            outputs.append((grades.read_text(), curve.read_text()))
+        if len(set(outputs)) != 1:
+            raise RuntimeError("serial-patterns output depends on the thread count or on the pruning")
+        (work / "serial_patterns.txt").write_text(outputs[0][0])
+        (work / "serial_curve.txt").write_text(outputs[0][1])
 
     problems = []
     for name, _, produced in CHECKS:
