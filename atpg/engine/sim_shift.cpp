@@ -61,6 +61,59 @@ struct Tap {
     bool invert;
 };
 
+// A flop behind clock gates, with the enable and data terms of its next state
+struct Gated {
+    int state;
+    int enable;
+    int data;
+};
+
+// The model writes a gated flop's next state as en & d | ~en & q | d & q, under any set or reset
+std::vector<Gated> gated_flops(const Model& model)
+{
+    std::vector<Gated> gated;
+    for (auto& flop : model.flops) {
+        std::vector<int> stack{flop.next};
+        for (int depth = 0; depth < 4 && !stack.empty(); ++depth) {
+            std::vector<int> deeper;
+            bool found = false;
+            for (int node : stack) {
+                if (model.op[node] == Op::Or && model.fanins(node).size() == 3) {
+                    int enable = -1, data = -1, inverse = -1;
+                    for (int term : model.fanins(node)) {
+                        IdRange pair = model.fanins(term);
+                        if (model.op[term] != Op::And || pair.size() != 2)
+                            continue;
+                        int other = pair[0] == flop.state ? pair[1] : pair[1] == flop.state ? pair[0] : -1;
+                        if (other >= 0 && model.op[other] == Op::Not)
+                            inverse = model.fanins(other)[0];
+                        else if (other >= 0)
+                            data = other;
+                    }
+                    for (int term : model.fanins(node)) {
+                        IdRange pair = model.fanins(term);
+                        if (model.op[term] == Op::And && pair.size() == 2 && data >= 0 && inverse >= 0 &&
+                            ((pair[0] == inverse && pair[1] == data) || (pair[1] == inverse && pair[0] == data)))
+                            enable = inverse;
+                    }
+                    if (enable >= 0) {
+                        gated.push_back({flop.state, enable, data});
+                        found = true;
+                        break;
+                    }
+                }
+                if (is_gate(model.op[node]))
+                    for (int fanin : model.fanins(node))
+                        deeper.push_back(fanin);
+            }
+            if (found)
+                break;
+            stack = deeper;
+        }
+    }
+    return gated;
+}
+
 // Shift-mode constants and simplified fanins of the fault-free design, shared by every runner
 struct ShiftBase {
     bool plain = false;
@@ -262,7 +315,61 @@ public:
             if (local_of[entry.first] >= 0)
                 values[local_of[entry.first]] = entry.second;
         build_delay_lines(int(states.size()));
+
+        watched.clear();
+        if (gated)
+            for (const Gated& flop : *gated)
+                if (!fixed_one(flop.enable) && local_of[flop.state] >= 0)
+                    watched.push_back(flop);
     }
+
+    // The cell's UDP keeps its state on an unknown clock edge only if its data equal the state, and
+    // turns unknown on any change of its data while the clock stays unknown. A gated flop whose enable
+    // was unknown at the edge is therefore checked against its data once more after the edge, and
+    // again after every flop this turned unknown.
+    void record_gates()
+    {
+        edge.resize(watched.size());
+        for (size_t i = 0; i < watched.size(); ++i)
+            edge[i] = {current(watched[i].enable), current(watched[i].data)};
+    }
+
+    void unknown_clocks()
+    {
+        for (;;) {
+            bool pending = false;
+            for (size_t i = 0; i < watched.size() && !pending; ++i) {
+                uint64_t unknown_clock = ~(edge[i].first.one | edge[i].first.zero);
+                Word3 state = current(watched[i].state);
+                pending = unknown_clock & (state.one | state.zero);
+            }
+            if (!pending)
+                return;
+            evaluate();
+            bool changed = false;
+            for (size_t i = 0; i < watched.size(); ++i) {
+                uint64_t unknown_clock = ~(edge[i].first.one | edge[i].first.zero);
+                if (!unknown_clock)
+                    continue;
+                Word3 data = current(watched[i].data);
+                const Word3& before = edge[i].second;
+                Word3 state = current(watched[i].state);
+                uint64_t lanes = unknown_clock & ((data.one ^ before.one) | (data.zero ^ before.zero)) &
+                                 (state.one | state.zero);
+                if (!lanes)
+                    continue;
+                state.one &= ~lanes;
+                state.zero &= ~lanes;
+                set_state(watched[i].state, state);
+                changed = true;
+            }
+            if (!changed)
+                return;
+        }
+    }
+
+    bool has_watched() const { return !watched.empty(); }
+    const std::vector<Gated>* gated = nullptr;
 
     void cycle(const IntegrityStimulus& stimulus, int cycle)
     {
@@ -327,7 +434,64 @@ public:
                 apply(value, forces[force_of[flop.state]]);
             next.push_back({flop.state, value});
         }
+        if (gated)
+            capture_unknown_clocks(full, next);
         set_states(next);
+    }
+
+    // Gated flops whose enable was unknown at the capture edge, against their data after the edge
+    void capture_unknown_clocks(const std::vector<Word3>& full, std::vector<std::pair<int, Word3>>& next)
+    {
+        std::vector<int> index_of_state;
+        std::vector<Word3> after;
+        for (;;) {
+            bool pending = false;
+            if (index_of_state.empty()) {
+                index_of_state.assign(model.node_count(), -1);
+                for (size_t i = 0; i < next.size(); ++i)
+                    index_of_state[next[i].first] = int(i);
+            }
+            for (const Gated& flop : *gated) {
+                const Word3& enable = full[flop.enable];
+                const Word3& state = next[index_of_state[flop.state]].second;
+                if (~(enable.one | enable.zero) & (state.one | state.zero)) {
+                    pending = true;
+                    break;
+                }
+            }
+            if (!pending)
+                return;
+            after = full;
+            for (auto& entry : next)
+                after[entry.first] = entry.second;
+            for (int node : model.order) {
+                Op op = model.op[node];
+                if (!is_gate(op))
+                    continue;
+                Word3 result = eval_word(op, model.fanins(node), after.data());
+                if (force_of[node] >= 0)
+                    apply(result, forces[force_of[node]]);
+                after[node] = result;
+            }
+            bool changed = false;
+            for (const Gated& flop : *gated) {
+                const Word3& enable = full[flop.enable];
+                const Word3& before = full[flop.data];
+                const Word3& data = after[flop.data];
+                Word3& state = next[index_of_state[flop.state]].second;
+                uint64_t lanes = ~(enable.one | enable.zero) & ((data.one ^ before.one) | (data.zero ^ before.zero)) &
+                                 (state.one | state.zero);
+                if (!lanes)
+                    continue;
+                state.one &= ~lanes;
+                state.zero &= ~lanes;
+                if (force_of[flop.state] >= 0)
+                    apply(state, forces[force_of[flop.state]]);
+                changed = true;
+            }
+            if (!changed)
+                return;
+        }
     }
 
     // New values for flop states, which restart the delay lines
@@ -425,6 +589,29 @@ public:
         const Word3& out = values[outputs[chain].node];
         return outputs[chain].invert ? Word3{out.zero, out.one} : out;
     }
+    // Value of any node the program reads, through its alias
+    Word3 current(int node) const
+    {
+        int target = alias[node];
+        if (local_of[target] < 0)
+            return constants[target];
+        return state_value(local_of[target]);
+    }
+
+    // A latched state changed after the edge; a cell fed from it sees the change a cycle later
+    void set_state(int node, Word3 value)
+    {
+        int local = local_of[node];
+        int head = local >= 0 && local < int(latches.size()) ? head_of_latch[local] : -1;
+        if (head < 0)
+            throw LoadError("state node " + std::to_string(node) + " is not latched by the shift program");
+        if (latches[local].force >= 0)
+            apply(value, forces[latches[local].force]);
+        values[local] = value;
+        if (history_mask[head] >= 0)
+            history[history_offset[head] + (tick & history_mask[head])] = value;
+    }
+
     Word3 node_value(int node) const
     {
         if (local_of[node] < 0)
@@ -647,6 +834,8 @@ private:
     }
     std::vector<Latch> latches;
     std::vector<Word3> latched;
+    std::vector<Gated> watched;
+    std::vector<std::pair<Word3, Word3>> edge;
 
     struct Delayed {
         int state;
@@ -1136,6 +1325,7 @@ TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_
     int total = int(set.patterns.size());
     int limit = options.max_patterns > 0 ? std::min(total, options.max_patterns) : total;
     ChainPolarity polarity = probe_polarity(machine, base, shift);
+    std::vector<Gated> gated = gated_flops(model);
 
     // Words in node order, with the few faults that make most of the design switch in words of their own
     const int per_word = 63;
@@ -1234,6 +1424,7 @@ TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_
         word.first = w * per_word;
         word.count = std::min(per_word, int(sorted.size()) - word.first);
         word.runner.reset(new ShiftRunner(machine, base));
+        word.runner->gated = &gated;
         word.pending = live_of(word.count) & ~uint64_t(1);
         word.prepared = word.count;
         word.runner->start(stuck_of(word.first, word.count));
@@ -1241,7 +1432,11 @@ TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_
         word.runner->set_states(outside);
         for (int pulse = 0; pulse < options.setup_pulses; ++pulse) {
             word.runner->cycle(zeros.data());
+            if (word.runner->has_watched())
+                word.runner->record_gates();
             word.runner->latch();
+            if (word.runner->has_watched())
+                word.runner->unknown_clocks();
         }
     });
     run.words = word_count;
@@ -1312,7 +1507,11 @@ TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_
                     }
                 }
             }
+            if (runner.has_watched())
+                runner.record_gates();
             runner.latch();
+            if (runner.has_watched())
+                runner.unknown_clocks();
         }
 
         // The fault-free copy must hold exactly the load
