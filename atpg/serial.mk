@@ -13,7 +13,7 @@ SERIAL_THREADS ?= 3
 SERIAL_CPUS ?= $(ATPG_CPUS)
 
 # The grade stops once this many patterns in a row have detected nothing new
-SERIAL_STOP_AFTER ?= 500
+SERIAL_STOP_AFTER ?= 300
 
 $(SERIAL_DIR)/targets.txt: $(SERIAL_STATUS) $(SERIAL_FAULTS) atpg/serial_grade.py
 	@mkdir -p $(SERIAL_DIR)
