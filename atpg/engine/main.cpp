@@ -555,9 +555,9 @@ int command_serial_patterns(const Options& options)
     }
     int last = run.graded > 0 ? set.patterns[run.graded - 1].number : -1;
     std::printf("serial-patterns faults %zu dt %d pt %d nd %zu graded %d last_pattern %d stopped_by_rule %d "
-                "words %d heavy_faults %d captures %lld node_cycles %lld setup_seconds %.2f seconds %.2f\n",
+                "words %d heavy_faults %d gated_flops %d captures %lld node_cycles %lld setup_seconds %.2f seconds %.2f\n",
                 targets.size(), detected, possible, targets.size() - detected - possible, run.graded, last,
-                int(run.stopped_by_rule), run.words, run.heavy_faults, run.captures, run.node_cycles,
+                int(run.stopped_by_rule), run.words, run.heavy_faults, run.gated_flops, run.captures, run.node_cycles,
                 run.setup_seconds, run.seconds);
     return 0;
 }

@@ -227,6 +227,7 @@ struct TesterRun {
     int graded = 0;
     int words = 0;
     int heavy_faults = 0;
+    int gated_flops = 0;
     bool stopped_by_rule = false;
     long long node_cycles = 0;
     long long captures = 0;

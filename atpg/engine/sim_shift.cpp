@@ -79,23 +79,33 @@ std::vector<Gated> gated_flops(const Model& model)
             bool found = false;
             for (int node : stack) {
                 if (model.op[node] == Op::Or && model.fanins(node).size() == 3) {
-                    int enable = -1, data = -1, inverse = -1;
+                    // Two terms hold the state: ~en & q and d & q, where d may itself be an inverter
+                    std::vector<int> with_state;
                     for (int term : model.fanins(node)) {
                         IdRange pair = model.fanins(term);
                         if (model.op[term] != Op::And || pair.size() != 2)
                             continue;
-                        int other = pair[0] == flop.state ? pair[1] : pair[1] == flop.state ? pair[0] : -1;
-                        if (other >= 0 && model.op[other] == Op::Not)
-                            inverse = model.fanins(other)[0];
-                        else if (other >= 0)
-                            data = other;
+                        if (pair[0] == flop.state)
+                            with_state.push_back(pair[1]);
+                        else if (pair[1] == flop.state)
+                            with_state.push_back(pair[0]);
                     }
-                    for (int term : model.fanins(node)) {
-                        IdRange pair = model.fanins(term);
-                        if (model.op[term] == Op::And && pair.size() == 2 && data >= 0 && inverse >= 0 &&
-                            ((pair[0] == inverse && pair[1] == data) || (pair[1] == inverse && pair[0] == data)))
-                            enable = inverse;
-                    }
+                    int enable = -1, data = -1;
+                    for (size_t i = 0; i < with_state.size() && enable < 0; ++i)
+                        for (size_t j = 0; j < with_state.size() && enable < 0; ++j) {
+                            if (i == j || model.op[with_state[i]] != Op::Not)
+                                continue;
+                            int candidate = model.fanins(with_state[i])[0];
+                            for (int term : model.fanins(node)) {
+                                IdRange pair = model.fanins(term);
+                                if (model.op[term] == Op::And && pair.size() == 2 &&
+                                    ((pair[0] == candidate && pair[1] == with_state[j]) ||
+                                     (pair[1] == candidate && pair[0] == with_state[j]))) {
+                                    enable = candidate;
+                                    data = with_state[j];
+                                }
+                            }
+                        }
                     if (enable >= 0) {
                         gated.push_back({flop.state, enable, data});
                         found = true;
@@ -1407,6 +1417,7 @@ TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_
     sorted = grouped;
 
     TesterRun run;
+    run.gated_flops = int(gated.size());
     run.heavy_faults = int(std::count(heavy.begin(), heavy.end(), 1));
     run.results.assign(fault_ids.size(), TesterResult{});
     run.new_per_pattern.assign(total, 0);
