@@ -19,6 +19,10 @@ UNDETECTED = ("PT", "ND", "AB", "RE", "UM", "UB", "UO", "UN", "UX", "SP-ND", "CK
               "tied", "blocked", "unused", "macro_pin", "clock", "redundant")
 SERIAL_STARTS = {"X": 2, "0": 0, "1": 1}
 
+# Claims of the serial grade in the tester's order, each checked by one
+# serial run of the patterns that the grade shifted
+SERIAL_GRADE = ("SG-DT", "SG-PT", "SG-ND")
+
 
 def fail(message):
     sys.exit("fault_sample: " + message)
@@ -209,6 +213,67 @@ def read_status(path):
             status[fid] = {"status": words[1], "pattern": None if words[2] == "-" else int(words[2]),
                            "detail": " ".join(words[3:]) or "-"}
     return status
+
+
+def tester_last(path):
+    """Last pattern of a serial-grade sample's runs, from its header."""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"# tester order through pattern (\d+)", line)
+            if match:
+                return int(match.group(1))
+    return None
+
+
+def command_draw_serial(args):
+    """Sample of the serial grade's claims: detected faults from every claim
+    class, the latest detections among them, and undetected ones of both
+    verdicts."""
+    import serial_grade
+    faults = read_faults(args.faults)
+    status = {fid: claim["status"] for fid, claim in read_status(args.status).items()}
+    grades = serial_grade.read_grades(args.grades)
+    last = serial_grade.read_curve(args.curve)[-1][0]
+    generator = random.Random(args.seed)
+    groups = collections.defaultdict(list)
+    for fid in sorted(grades):
+        groups[(grades[fid]["verdict"], base(status[fid]))].append(fid)
+
+    detected = sorted(fid for fid in grades if grades[fid]["verdict"] == "DT")
+    chosen = set(sorted(detected, key=lambda fid: (-grades[fid]["pattern"], fid))[:args.latest])
+    for (verdict, claim), members in sorted(groups.items()):
+        if verdict == "DT":
+            chosen.update(generator.sample(members, min(len(members), args.per_class)))
+    left = sorted(set(detected) - chosen)
+    chosen.update(generator.sample(left, min(len(left), max(0, args.detected - len(chosen)))))
+    undetected = []
+    for verdict in ("PT", "ND"):
+        for (kind, claim), members in sorted(groups.items()):
+            if kind == verdict:
+                undetected += generator.sample(members, min(len(members), args.per_class))
+    left = sorted(fid for fid in grades if grades[fid]["verdict"] != "DT" and fid not in undetected)
+    undetected += generator.sample(left, min(len(left), max(0, args.undetected - len(undetected))))
+    if args.only:
+        chosen = {int(line) for line in open(args.only) if line.strip()}
+        undetected = []
+        if not chosen <= set(grades):
+            fail("%s names faults that the grade does not hold" % args.only)
+    picked = sorted(chosen | set(undetected))
+
+    with open(args.out, "w") as handle:
+        handle.write("# serial grade sample, seed %d, from %s\n" % (args.seed, args.grades))
+        handle.write("# tester order through pattern %d\n" % last)
+        handle.write("# case fid site stuck status pattern stratum unit\n")
+        for case, fid in enumerate(picked):
+            grade = grades[fid]
+            name = "SG-" + grade["verdict"]
+            pattern = "-" if grade["pattern"] is None else grade["pattern"]
+            handle.write("%d %d %s %d %s %s %s %s\n" % (case, fid, faults[fid]["site"], faults[fid]["stuck"], name,
+                                                        pattern, "%s/%s" % (name, base(status[fid])),
+                                                        faults[fid]["unit"]))
+    counts = collections.Counter("SG-" + grades[fid]["verdict"] for fid in picked)
+    print("serial grade sample: %d faults (%s) through pattern %d, seed %d, in %s"
+          % (len(picked), ", ".join("%s %d" % item for item in sorted(counts.items())), last, args.seed, args.out))
 
 
 def stratum(claim):
@@ -467,6 +532,8 @@ def instances_net(instances, name, pin):
 def plan_of(entry):
     """Jobs that check one claim: parallel patterns ('claimed' or 'all') and serial starts."""
     name = base(entry["status"])
+    if name in SERIAL_GRADE:
+        return None, []
     if name == "DT" and entry["stratum"].endswith("/integrity_shift"):
         return None, ["X"]
     if name == "DT":
@@ -661,6 +728,35 @@ def command_bench(args):
             handle.write("-1 %d\n" % SERIAL_STARTS["X"])
             for case, start in serial[part::serial_parts]:
                 handle.write("%d %d\n" % (case, start))
+
+    # Tester-order runs: a detected claim up to its pattern, an undetected one
+    # and the fault-free machine up to the grade's last pattern. The parts
+    # share the shifted patterns evenly.
+    tester = []
+    last = tester_last(args.sample)
+    for entry in sample:
+        if base(entry["status"]) not in SERIAL_GRADE:
+            continue
+        if last is None or last not in number_to_index:
+            fail("%s has serial-grade claims but no last pattern in %s" % (args.sample, args.data))
+        end = entry["pattern"] if entry["pattern"] is not None else last
+        if end not in number_to_index:
+            fail("fault %d claims pattern %d, which is not in %s" % (entry["fid"], end, args.data))
+        tester.append((entry["case"], number_to_index[end]))
+    if tester:
+        tester.append((-1, number_to_index[last]))
+        tester_parts = max(1, min(args.tester_parts, len(tester)))
+        loads = [0] * tester_parts
+        pieces = [[] for _ in range(tester_parts)]
+        for case, end in sorted(tester, key=lambda job: (-job[1], job[0])):
+            part = loads.index(min(loads))
+            pieces[part].append((case, end))
+            loads[part] += end + 2
+        for part, piece in enumerate(pieces):
+            with open(os.path.join(args.out, "tester_%02d.jobs" % part), "w") as handle:
+                for case, end in piece:
+                    handle.write("%d %d\n" % (case, end))
+        print("tester-order runs: %d in %d parts, %d pattern shifts" % (len(tester), tester_parts, sum(loads)))
     print("fault cases: %d (%d reach a clock, clock gate, set or reset), parallel jobs %d in %d parts, serial jobs %d, "
           "%d capture patterns, %d outside flops" % (len(sample), sum(preload), len(flat), written, len(serial),
                                                      len(capture), len(others)))
@@ -671,6 +767,7 @@ def command_bench(args):
 def read_results(paths):
     parallel = collections.defaultdict(dict)
     serial = collections.defaultdict(dict)
+    tester = collections.defaultdict(lambda: {"patterns": [], "done": None})
     finished = 0
     quiet = 0
     for path in paths:
@@ -689,15 +786,58 @@ def read_results(paths):
                 elif words[0] == "SERIAL":
                     case, start, number = int(words[1]), int(words[2]), int(words[3])
                     serial[case][(start, number)] = tuple(int(word) for word in words[4:8])
+                elif line.startswith("TESTER DONE"):
+                    case = int(words[2])
+                    if tester[case]["done"] is not None:
+                        fail("%s: tester-order run of case %d reported twice" % (path, case))
+                    tester[case]["done"] = tuple(int(word) for word in words[3:7])
+                elif words[0] == "TESTER":
+                    tester[int(words[1])]["patterns"].append(tuple(int(word) for word in words[2:8]))
                 elif line.startswith("FAULT FORCE DONE"):
                     finished += 1
-    return parallel, serial, finished, quiet
+    return parallel, serial, tester, finished, quiet
 
 
 def describe(entry):
     return "fault %d %s stuck-at-%d (%s, claim %s%s)" % (
         entry["fid"], entry["site"], entry["stuck"], entry["unit"], entry["status"],
         "" if entry["pattern"] is None else " pattern %d" % entry["pattern"])
+
+
+def judge_tester(entry, runs, grade, last):
+    """A serial-grade claim against its tester-order run. Exact agreement
+    covers the first pattern that mismatches, its first mismatching shift
+    cycle and chain, the mismatching bits in it, and the unknown unmasked
+    bits of every pattern unloaded."""
+    run = runs.get(entry["case"])
+    if run is None or run["done"] is None:
+        return "missing", ["no tester-order run finished"], False
+    end, unloaded, bits, unknown = run["done"]
+    mismatched = [pattern for pattern in run["patterns"] if pattern[2] > 0]
+    notes = []
+    if grade["verdict"] == "DT":
+        if not mismatched:
+            return "disagree", ["no mismatch in %d patterns up to pattern %d" % (unloaded, end)], unknown > 0
+        number, _, wrong, _, cycle, chain = mismatched[0]
+        seen = (number, cycle, chain, wrong, unknown)
+        claimed = (grade["pattern"], grade["cycle"], grade["chain"], grade["wrong"], grade["unknown"])
+        described = "pattern %d cycle %d chain %d, %d bits mismatch, %d unknown"
+        if seen != claimed:
+            return "disagree", ["run gives " + described % seen + ", grade " + described % claimed], False
+        return "agree", ["mismatch as graded: " + described % seen], False
+    if mismatched:
+        number, _, wrong, _, cycle, chain = mismatched[0]
+        return "disagree", ["pattern %d mismatches (%d bits, first at cycle %d chain %d)" % (number, wrong, cycle,
+                                                                                            chain)], unknown > 0
+    first_unknown = min((pattern[0] for pattern in run["patterns"] if pattern[3] > 0), default=None)
+    if end != last:
+        notes.append("run ended at pattern %d, not %d" % (end, last))
+    if unknown != grade["unknown"] or first_unknown != grade["first_unknown"]:
+        notes.append("run gives %d unknown bits from pattern %s, grade %d from pattern %s"
+                     % (unknown, first_unknown, grade["unknown"], grade["first_unknown"]))
+    if notes:
+        return "disagree", notes, unknown > 0
+    return "agree", ["no mismatch in %d patterns, %d unknown bits as graded" % (unloaded, unknown)], unknown > 0
 
 
 def judge_entry(entry, parallel, serial, capture_numbers, integrity_numbers):
@@ -784,8 +924,22 @@ def command_judge(args):
     logs = sorted(os.path.join(args.logs, name) for name in os.listdir(args.logs) if name.endswith(".log"))
     if not logs:
         fail("no logs in %s" % args.logs)
-    parallel, serial, finished, quiet = read_results(logs)
+    parallel, serial, tester, finished, quiet = read_results(logs)
     problems = []
+    last = tester_last(args.sample)
+    grades = {}
+    if any(base(entry["status"]) in SERIAL_GRADE for entry in sample):
+        import serial_grade
+        if not args.serial_grades:
+            fail("the sample holds serial-grade claims, and no --serial-grades was given")
+        grades = serial_grade.read_grades(args.serial_grades)
+        good = tester.get(-1)
+        if good is None or good["done"] is None:
+            problems.append("no fault-free tester-order run")
+        elif good["patterns"] or good["done"][0] != last:
+            problems.append("fault-free tester-order run differs from the expected unload in patterns %s, or "
+                            "ends at pattern %d" % ([pattern[0] for pattern in good["patterns"]][:10],
+                                                    good["done"][0]))
     if finished != len(logs):
         problems.append("%d of %d simulations did not finish" % (len(logs) - finished, len(logs)))
 
@@ -807,7 +961,14 @@ def command_judge(args):
     by_stratum = collections.defaultdict(collections.Counter)
     lines = []
     for entry in sample:
-        verdict, notes, possibly = judge_entry(entry, parallel, serial, capture_numbers, integrity_numbers)
+        if base(entry["status"]) in SERIAL_GRADE:
+            if entry["fid"] not in grades or "SG-" + grades[entry["fid"]]["verdict"] != entry["status"]:
+                problems.append("fault %d: claim %s is not the grade's" % (entry["fid"], entry["status"]))
+                verdict, notes, possibly = "missing", ["claim not in the grades"], False
+            else:
+                verdict, notes, possibly = judge_tester(entry, tester, grades[entry["fid"]], last)
+        else:
+            verdict, notes, possibly = judge_entry(entry, parallel, serial, capture_numbers, integrity_numbers)
         verdicts[verdict] += 1
         by_stratum[entry["stratum"]][verdict] += 1
         if possibly:
@@ -830,12 +991,14 @@ def command_judge(args):
         print(line)
     undetected = sum(1 for entry in sample if plan_of(entry)[0] == "all")
     serial_count = sum(len(plan_of(entry)[1]) for entry in sample)
+    tester_runs = sum(1 for case, run in tester.items() if case >= 0 and run["done"] is not None)
     jobs = sum(len(results) for case, results in parallel.items() if case >= 0)
     summary = ("fault check: sample %d, claimed undetected %d replayed on %d capture patterns, capture jobs %d "
-               "(%d taken from the fault-free capture), serial runs %d, agree %d, disagree %d, missing %d, "
-               "possibly %d, "
+               "(%d taken from the fault-free capture), serial runs %d, tester-order runs %d%s, agree %d, "
+               "disagree %d, missing %d, possibly %d, "
                "fault-free capture patterns %d clean of %d, %d s"
-               % (len(sample), undetected, len(capture_numbers), jobs, quiet, serial_count, verdicts["agree"],
+               % (len(sample), undetected, len(capture_numbers), jobs, quiet, serial_count, tester_runs,
+                  "" if last is None else " through pattern %d" % last, verdicts["agree"],
                   verdicts["disagree"], verdicts["missing"], verdicts["possibly"], len(good) - len(good_bad),
                   len(good), args.seconds))
     with open(args.out, "a") as handle:
@@ -900,6 +1063,7 @@ def main():
     bench.add_argument("--models", nargs="+", required=True)
     bench.add_argument("--parts", type=int, default=1, help="simulator runs of capture jobs")
     bench.add_argument("--serial-parts", type=int, default=1, help="simulator runs of serial jobs")
+    bench.add_argument("--tester-parts", type=int, default=1, help="simulator runs of tester-order jobs")
     bench.add_argument("--out", required=True)
     bench.set_defaults(run=command_bench)
 
@@ -909,7 +1073,22 @@ def main():
     judge.add_argument("--logs", required=True)
     judge.add_argument("--out", required=True)
     judge.add_argument("--seconds", type=int, default=0, help="wall time of the simulations")
+    judge.add_argument("--serial-grades", help="grades of the serial grade, for its claims in the sample")
     judge.set_defaults(run=command_judge)
+
+    serial = commands.add_parser("draw-serial", help="sample of the serial grade's claims")
+    serial.add_argument("--faults", required=True)
+    serial.add_argument("--status", required=True, help="claims of the pattern run, for the strata")
+    serial.add_argument("--grades", required=True)
+    serial.add_argument("--curve", required=True)
+    serial.add_argument("--out", required=True)
+    serial.add_argument("--seed", type=int, default=1)
+    serial.add_argument("--detected", type=int, default=30, help="least detected faults in all")
+    serial.add_argument("--undetected", type=int, default=10, help="least undetected faults in all")
+    serial.add_argument("--per-class", type=int, default=2, help="least faults of each verdict and claim class")
+    serial.add_argument("--latest", type=int, default=3, help="faults with the latest detections")
+    serial.add_argument("--only", help="file of fault ids to take instead of a random draw")
+    serial.set_defaults(run=command_draw_serial)
 
     spoil = commands.add_parser("spoil", help="status copy with one detected and one undetected claim swapped")
     spoil.add_argument("--sample", required=True)

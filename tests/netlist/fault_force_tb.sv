@@ -69,6 +69,7 @@ module fault_force_tb;
   logic  good_site [CASES];
   int    quiet = 0;
   bit    shortcut = 1'b1;
+  bit    tester = 1'b0;
   bit    outside_moved;
   bit    same_data_only = 1'b0;
   bit    same_data;
@@ -327,6 +328,74 @@ module fault_force_tb;
       $fatal(1, "FAULT FORCE FAIL: the flops outside the chains do not settle again after case %0d", index);
   endtask
 
+  // Tester order: the chains are filled with unknowns and the fault goes on
+  // in test_setup. The patterns follow as the STIL has them, each load
+  // shifted in while the one before it is unloaded, up to the unload of
+  // pattern last or of the first pattern that mismatches.
+  task automatic tester_job(input int index, input int last);
+    logic [15:0] seen;
+    logic [15:0] applied;
+    logic [15:0] wanted;
+    logic [CELLS-1:0] captured;
+    logic [4:0] controls;
+    int bits, wrong, unknown, first_cycle, first_chain, unloaded;
+    longint total_bits, total_unknown;
+    unloaded = 0;
+    total_bits = 0;
+    total_unknown = 0;
+    for (int cycle = 0; cycle < SHIFT; cycle++)
+      tester_cycle(SHIFT_TABLE, SHIFT_CONTROLS, {16{1'bx}}, 1'b1, 1'b0, -1, seen, captured);
+    test_setup(index);
+    for (int pattern = 0; pattern <= last + 1; pattern++) begin
+      bits = 0;
+      wrong = 0;
+      unknown = 0;
+      first_cycle = -1;
+      first_chain = -1;
+      for (int cycle = 0; cycle < SHIFT; cycle++) begin
+        applied = pattern < PATTERNS ? serial_in[pattern * SHIFT + cycle] : 16'h0000;
+        tester_cycle(SHIFT_TABLE, SHIFT_CONTROLS, applied, 1'b1, 1'b0, -1, seen, captured);
+        if (pattern == 0)
+          continue;
+        wanted = serial_out[(pattern - 1) * SHIFT + cycle];
+        for (int chain = 0; chain < 16; chain++) begin
+          if (cycle >= CHAIN_LENGTH[chain] || $isunknown(wanted[chain]))
+            continue;
+          bits++;
+          if ($isunknown(seen[chain]))
+            unknown++;
+          else if (seen[chain] !== wanted[chain]) begin
+            wrong++;
+            if (first_cycle < 0) begin
+              first_cycle = cycle;
+              first_chain = chain;
+            end
+          end
+        end
+      end
+      if (pattern > 0) begin
+        unloaded++;
+        total_bits += bits;
+        total_unknown += unknown;
+        if (wrong != 0 || unknown != 0)
+          $display("TESTER %0d %0d %0d %0d %0d %0d %0d", index, pattern_number(pattern - 1), bits, wrong, unknown,
+                   first_cycle, first_chain);
+        if (wrong != 0)
+          break;
+      end
+      if (pattern <= last && info[pattern][2]) begin
+        controls = CAPTURE_CONTROLS;
+        controls[1:0] = info[pattern][1:0];
+        tester_cycle(CAPTURE_TABLE, controls, CAPTURE_SCAN_IN, 1'b1, 1'b0, -1, seen, captured);
+      end
+    end
+    $display("TESTER DONE %0d %0d %0d %0d %0d", index, pattern_number(last), unloaded, total_bits, total_unknown);
+    remove_fault();
+    test_setup(-1);
+    if (outside_values() !== good_outside)
+      $fatal(1, "FAULT FORCE FAIL: the flops outside the chains do not settle again after case %0d", index);
+  endtask
+
   initial begin
     int handle;
     int index;
@@ -336,6 +405,7 @@ module fault_force_tb;
     if (!$value$plusargs("data=%s", data_dir))
       data_dir = DATA_DIR;
     shortcut = !$test$plusargs("no_shortcut");
+    tester = $test$plusargs("tester");
     if (!$value$plusargs("jobs=%s", jobs_file))
       $fatal(1, "FAULT FORCE FAIL: no +jobs file");
 
@@ -390,9 +460,15 @@ module fault_force_tb;
       next_pattern = job + 1 < job_case.size() ? job_value[job + 1] : -1;
       parallel_job(index, value);
 `else
-      if (value < 0 || value > 2)
-        $fatal(1, "FAULT FORCE FAIL: serial start %0d", value);
-      serial_job(index, value);
+      if (tester) begin
+        if (value < 0 || value >= PATTERNS)
+          $fatal(1, "FAULT FORCE FAIL: %0d is not a pattern to end on", value);
+        tester_job(index, value);
+      end else begin
+        if (value < 0 || value > 2)
+          $fatal(1, "FAULT FORCE FAIL: serial start %0d", value);
+        serial_job(index, value);
+      end
 `endif
       jobs_done++;
     end
