@@ -31,22 +31,28 @@ FAULT_SIM = taskset -c $(FAULT_CPUS) poppy sim --threads 1 --build-threads 1 -no
 	+data=$(FAULT_DATA)
 FAULT_PARALLEL = -D FAULT_PARALLEL -D FAULT_PRELOAD=fault_force_tb.preload
 
-# One check: sample, folder, capture parts, serial parts. Every part is one
+# One check: sample, folder, capture parts, serial parts, and for claims of
+# the serial grade its tester-order parts and grades. Every part is one
 # simulator run, all at once, and the judgement reads their logs.
 define fault_run
 	python3 atpg/fault_sample.py bench --sample $(1) --data $(FAULT_DATA) --netlist $(ATPG_NETLIST) \
-		--models $(FAULT_MODELS) --parts $(3) --serial-parts $(4) --out $(2)
+		--models $(FAULT_MODELS) --parts $(3) --serial-parts $(4) --tester-parts $(or $(5),1) --out $(2)
 	@rm -f $(2)/*.log; start=$$SECONDS; \
 	for jobs in $(2)/parallel_*.jobs; do \
+		[ -e "$$jobs" ] || continue; \
 		$(call FAULT_SIM,$(2)) $(FAULT_PARALLEL) +jobs=$$jobs > $${jobs%.jobs}.log 2>&1 & \
 	done; \
 	for jobs in $(2)/serial_*.jobs; do \
 		$(call FAULT_SIM,$(2)) +jobs=$$jobs > $${jobs%.jobs}.log 2>&1 & \
 	done; \
+	for jobs in $(2)/tester_*.jobs; do \
+		[ -e "$$jobs" ] || continue; \
+		$(call FAULT_SIM,$(2)) +tester +jobs=$$jobs > $${jobs%.jobs}.log 2>&1 & \
+	done; \
 	for job in $$(jobs -p); do wait $$job; done; \
 	grep -hE 'FATAL|FAULT FORCE FAIL|: error' $(2)/*.log | head -5; \
 	python3 atpg/fault_sample.py judge --sample $(1) --data $(FAULT_DATA) --logs $(2) --out $(2)/report.txt \
-		--seconds $$((SECONDS - start))
+		--seconds $$((SECONDS - start)) $(if $(6),--serial-grades $(6))
 endef
 
 $(FAULT_RUN)/sample.txt: $(FAULT_STATUS) $(FAULT_FAULTS) atpg/fault_sample.py
@@ -56,6 +62,52 @@ $(FAULT_RUN)/sample.txt: $(FAULT_STATUS) $(FAULT_FAULTS) atpg/fault_sample.py
 
 fault-check: $(FAULT_CELLS)/macros.v $(FAULT_RUN)/sample.txt $(FAULT_DATA)/pattern_info.hex
 	$(call fault_run,$(FAULT_RUN)/sample.txt,$(FAULT_RUN),$(FAULT_PARTS),$(FAULT_SERIAL_PARTS))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fault-check-serial
+
+# Claims of the serial grade: detected faults from every claim class and
+# undetected ones, each shifted through the scan ports over exactly the
+# patterns that the grade shifted, in the tester's order
+FAULT_SERIAL_GRADES ?= $(SERIAL_DIR)/grades.txt
+FAULT_SERIAL_CURVE ?= $(SERIAL_DIR)/curve.txt
+FAULT_SERIAL_STATUS ?= $(SERIAL_STATUS)
+FAULT_SERIAL_RUN ?= $(FAULT_DIR)/serial_grade
+FAULT_TESTER_PARTS ?= 3
+FAULT_SERIAL_DRAW_ARGS ?=
+
+$(FAULT_SERIAL_RUN)/sample.txt: $(FAULT_SERIAL_GRADES) $(FAULT_SERIAL_CURVE) atpg/fault_sample.py
+	@mkdir -p $(FAULT_SERIAL_RUN)
+	python3 atpg/fault_sample.py draw-serial --faults $(FAULT_FAULTS) --status $(FAULT_SERIAL_STATUS) \
+		--grades $(FAULT_SERIAL_GRADES) --curve $(FAULT_SERIAL_CURVE) --seed $(FAULT_SEED) $(FAULT_SERIAL_DRAW_ARGS) \
+		--out $@
+
+fault-check-serial: $(FAULT_CELLS)/macros.v $(FAULT_SERIAL_RUN)/sample.txt $(FAULT_DATA)/pattern_info.hex
+	$(call fault_run,$(FAULT_SERIAL_RUN)/sample.txt,$(FAULT_SERIAL_RUN),1,1,$(FAULT_TESTER_PARTS),$(FAULT_SERIAL_GRADES))
+
+# The check must refuse a copy of the serial grade in which one detected
+# fault of the sample is marked undetected and one undetected fault is
+# marked detected at the other's pattern, and find exactly those two
+FAULT_SERIAL_BAD := $(FAULT_DIR)/serial_bad
+fault-check-serial-bad: $(FAULT_CELLS)/macros.v $(FAULT_SERIAL_RUN)/sample.txt $(FAULT_DATA)/pattern_info.hex
+	@mkdir -p $(FAULT_SERIAL_BAD)
+	python3 atpg/serial_grade.py spoil --sample $(FAULT_SERIAL_RUN)/sample.txt --grades $(FAULT_SERIAL_GRADES) \
+		--out $(FAULT_SERIAL_BAD)/grades.txt --fids $(FAULT_SERIAL_BAD)/fids.txt
+	python3 atpg/fault_sample.py draw-serial --faults $(FAULT_FAULTS) --status $(FAULT_SERIAL_STATUS) \
+		--grades $(FAULT_SERIAL_BAD)/grades.txt --curve $(FAULT_SERIAL_CURVE) --only $(FAULT_SERIAL_BAD)/fids.txt \
+		--out $(FAULT_SERIAL_BAD)/sample.txt
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fault-check-serial \
+		FAULT_SERIAL_RUN=$(FAULT_SERIAL_BAD) FAULT_SERIAL_GRADES=$(FAULT_SERIAL_BAD)/grades.txt \
+		FAULT_TESTER_PARTS=2 > $(FAULT_SERIAL_BAD)/run.log 2>&1; then \
+		tail -3 $(FAULT_SERIAL_BAD)/run.log; echo "fault-check-serial-bad: the check passed the spoiled grade"; exit 1; \
+	fi; \
+	grep -E '^(DISAGREE|fault check:)' $(FAULT_SERIAL_BAD)/run.log; \
+	test "$$(grep -c '^DISAGREE' $(FAULT_SERIAL_BAD)/run.log)" -eq 2 \
+		|| { echo "fault-check-serial-bad: the check did not find exactly the two spoiled claims"; \
+			tail -5 $(FAULT_SERIAL_BAD)/run.log; exit 1; }; \
+	for fid in $$(cat $(FAULT_SERIAL_BAD)/fids.txt); do \
+		grep -q "^DISAGREE fault $$fid " $(FAULT_SERIAL_BAD)/run.log \
+			|| { echo "fault-check-serial-bad: fault $$fid not refused"; exit 1; }; \
+	done; \
+	echo "fault-check-serial-bad: the check refused both spoiled claims"
 
 # The check must refuse a copy of the claims in which one detected fault of
 # the sample is marked not detected and one undetected fault is marked
@@ -84,4 +136,4 @@ FAULT_CHECK_PARTS ?= 1
 fault-check-run: $(FAULT_CELLS)/macros.v $(FAULT_DATA)/pattern_info.hex
 	$(call fault_run,$(FAULT_CHECK_SAMPLE),$(FAULT_CHECK_OUT),$(FAULT_CHECK_PARTS),1)
 
-.PHONY: fault-check fault-check-bad fault-check-run
+.PHONY: fault-check fault-check-bad fault-check-run fault-check-serial fault-check-serial-bad
