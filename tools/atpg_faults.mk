@@ -83,6 +83,10 @@ $(FAULT_SERIAL_RUN)/sample.txt: $(FAULT_SERIAL_GRADES) $(FAULT_SERIAL_CURVE) atp
 fault-check-serial: $(FAULT_CELLS)/macros.v $(FAULT_SERIAL_RUN)/sample.txt $(FAULT_DATA)/pattern_info.hex
 	$(call fault_run,$(FAULT_SERIAL_RUN)/sample.txt,$(FAULT_SERIAL_RUN),1,1,$(FAULT_TESTER_PARTS),$(FAULT_SERIAL_GRADES))
 
+# A check of any sample of serial-grade claims
+fault-check-serial-run: $(FAULT_CELLS)/macros.v $(FAULT_DATA)/pattern_info.hex
+	$(call fault_run,$(FAULT_CHECK_SAMPLE),$(FAULT_CHECK_OUT),1,1,$(FAULT_TESTER_PARTS),$(FAULT_SERIAL_GRADES))
+
 # The check must refuse a copy of the serial grade in which one detected
 # fault of the sample is marked undetected and one undetected fault is
 # marked detected at the other's pattern, and find exactly those two
@@ -94,9 +98,9 @@ fault-check-serial-bad: $(FAULT_CELLS)/macros.v $(FAULT_SERIAL_RUN)/sample.txt $
 	python3 atpg/fault_sample.py draw-serial --faults $(FAULT_FAULTS) --status $(FAULT_SERIAL_STATUS) \
 		--grades $(FAULT_SERIAL_BAD)/grades.txt --curve $(FAULT_SERIAL_CURVE) --only $(FAULT_SERIAL_BAD)/fids.txt \
 		--out $(FAULT_SERIAL_BAD)/sample.txt
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fault-check-serial \
-		FAULT_SERIAL_RUN=$(FAULT_SERIAL_BAD) FAULT_SERIAL_GRADES=$(FAULT_SERIAL_BAD)/grades.txt \
-		FAULT_TESTER_PARTS=2 > $(FAULT_SERIAL_BAD)/run.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fault-check-serial-run \
+		FAULT_CHECK_SAMPLE=$(FAULT_SERIAL_BAD)/sample.txt FAULT_CHECK_OUT=$(FAULT_SERIAL_BAD)/run \
+		FAULT_SERIAL_GRADES=$(FAULT_SERIAL_BAD)/grades.txt FAULT_TESTER_PARTS=2 > $(FAULT_SERIAL_BAD)/run.log 2>&1; then \
 		tail -3 $(FAULT_SERIAL_BAD)/run.log; echo "fault-check-serial-bad: the check passed the spoiled grade"; exit 1; \
 	fi; \
 	grep -E '^(DISAGREE|fault check:)' $(FAULT_SERIAL_BAD)/run.log; \
@@ -136,4 +140,4 @@ FAULT_CHECK_PARTS ?= 1
 fault-check-run: $(FAULT_CELLS)/macros.v $(FAULT_DATA)/pattern_info.hex
 	$(call fault_run,$(FAULT_CHECK_SAMPLE),$(FAULT_CHECK_OUT),$(FAULT_CHECK_PARTS),1)
 
-.PHONY: fault-check fault-check-bad fault-check-run fault-check-serial fault-check-serial-bad
+.PHONY: fault-check fault-check-bad fault-check-run fault-check-serial fault-check-serial-run fault-check-serial-bad
