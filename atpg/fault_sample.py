@@ -244,6 +244,16 @@ def command_draw_serial(args):
     for (verdict, claim), members in sorted(groups.items()):
         if verdict == "DT":
             chosen.update(generator.sample(members, min(len(members), args.per_class)))
+
+    # Detections early and late in the set: the integrity patterns, the first
+    # capture pattern, and each decade after it
+    bands = collections.defaultdict(list)
+    for fid in detected:
+        pattern = grades[fid]["pattern"]
+        bands[pattern if pattern < 3 else len(str(pattern)) + 2].append(fid)
+    for band in sorted(bands):
+        left = sorted(set(bands[band]) - chosen)
+        chosen.update(generator.sample(left, min(len(left), args.per_band)))
     left = sorted(set(detected) - chosen)
     chosen.update(generator.sample(left, min(len(left), max(0, args.detected - len(chosen)))))
     undetected = []
@@ -1086,7 +1096,9 @@ def main():
     serial.add_argument("--detected", type=int, default=30, help="least detected faults in all")
     serial.add_argument("--undetected", type=int, default=10, help="least undetected faults in all")
     serial.add_argument("--per-class", type=int, default=2, help="least faults of each verdict and claim class")
-    serial.add_argument("--latest", type=int, default=3, help="faults with the latest detections")
+    serial.add_argument("--latest", type=int, default=1, help="faults with the latest detections")
+    serial.add_argument("--per-band", type=int, default=4,
+                        help="least detected faults of each band of first patterns (0, 1, 2, 3 to 9, 10 to 99, ...)")
     serial.add_argument("--only", help="file of fault ids to take instead of a random draw")
     serial.set_defaults(run=command_draw_serial)
 
