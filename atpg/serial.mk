@@ -8,6 +8,7 @@ SERIAL_STATUS ?= $(ATPG_PATTERN_DIR)/status.txt
 SERIAL_PATTERNS ?= $(ATPG_PATTERN_DIR)/patterns.txt
 SERIAL_TEST_DESCRIPTION ?= $(ATPG_TEST_DESCRIPTION)
 SERIAL_DATA ?= $(REPLAY_DATA)
+SERIAL_NETLIST ?= $(ATPG_NETLIST)
 SERIAL_DIR ?= build/atpg/serial
 SERIAL_THREADS ?= 3
 SERIAL_CPUS ?= $(ATPG_CPUS)
@@ -15,13 +16,13 @@ SERIAL_CPUS ?= $(ATPG_CPUS)
 # The grade stops once this many patterns in a row have detected nothing new
 SERIAL_STOP_AFTER ?= 300
 
-$(SERIAL_DIR)/targets.txt: $(SERIAL_STATUS) $(SERIAL_FAULTS) atpg/serial_grade.py
+$(SERIAL_DIR)/targets.txt: $(SERIAL_STATUS) $(SERIAL_FAULTS) atpg/serial_inputs.py
 	@mkdir -p $(SERIAL_DIR)
-	python3 atpg/serial_grade.py targets --faults $(SERIAL_FAULTS) --status $(SERIAL_STATUS) --out $@
+	python3 atpg/serial_inputs.py targets --faults $(SERIAL_FAULTS) --status $(SERIAL_STATUS) --out $@
 
-$(SERIAL_DIR)/setup_pulses.txt: $(SERIAL_DATA)/pattern_replay_setup.svh $(SERIAL_TEST_DESCRIPTION) atpg/serial_grade.py
+$(SERIAL_DIR)/setup_pulses.txt: $(SERIAL_DATA)/pattern_replay_setup.svh $(SERIAL_TEST_DESCRIPTION) atpg/serial_inputs.py
 	@mkdir -p $(SERIAL_DIR)
-	python3 atpg/serial_grade.py protocol --data $(SERIAL_DATA) --test-description $(SERIAL_TEST_DESCRIPTION) --out $@
+	python3 atpg/serial_inputs.py protocol --data $(SERIAL_DATA) --test-description $(SERIAL_TEST_DESCRIPTION) --out $@
 
 # Grades are written last, so they stand for a whole run
 $(SERIAL_DIR)/grades.txt: $(SERIAL_DIR)/targets.txt $(SERIAL_DIR)/setup_pulses.txt $(SERIAL_MODEL) $(SERIAL_PATTERNS) \
@@ -34,11 +35,12 @@ $(SERIAL_DIR)/grades.txt: $(SERIAL_DIR)/targets.txt $(SERIAL_DIR)/setup_pulses.t
 	@tail -1 $(SERIAL_DIR)/run.log
 	mv $@.part $@
 
-$(SERIAL_DIR)/summary.txt: $(SERIAL_DIR)/grades.txt atpg/serial_grade.py
+$(SERIAL_DIR)/summary.txt: $(SERIAL_DIR)/grades.txt atpg/serial_grade.py atpg/serial_inputs.py
 	python3 atpg/serial_grade.py report --faults $(SERIAL_FAULTS) --status $(SERIAL_STATUS) \
 		--targets $(SERIAL_DIR)/targets.txt --grades $(SERIAL_DIR)/grades.txt --curve $(SERIAL_DIR)/curve.txt \
 		--stop-after $(SERIAL_STOP_AFTER) --verdicts $(SERIAL_DIR)/verdicts.txt --out $@ \
-		--plot $(SERIAL_DIR)/curve.png
+		--plot $(SERIAL_DIR)/curve.png --status-out $(SERIAL_DIR)/status.txt --netlist $(SERIAL_NETLIST) \
+		--patterns $(SERIAL_PATTERNS)
 
 serial-grade: $(SERIAL_DIR)/summary.txt
 

@@ -1,56 +1,14 @@
 #!/usr/bin/env python3
-"""Serial grade of the scan-path faults over the pattern set in the tester's order: targets, protocol, report."""
+"""Report of the serial grade of the scan-path faults: verdicts, summary, curve, and a spoiled copy for the check."""
 
 import argparse
 import collections
-import json
+import hashlib
 import os
-import re
 import sys
 
-DETECTED = ("DT", "SP-DT", "CK-DT")
-
-# Controls as the engine applies them: scan_en, test_mode, trst_n, tms, tdi
-SHIFT_CONTROLS = "11100"
-CAPTURE_CONTROLS = "01100"
-
-
-def fail(message):
-    sys.exit("serial_grade: " + message)
-
-
-def base(status):
-    return status.split(":")[0]
-
-
-def read_faults(path):
-    faults = {}
-    with open(path) as handle:
-        for line in handle:
-            if not line.startswith("fault "):
-                continue
-            words = line.split()
-            fields = dict(word.split("=", 1) for word in words[4:])
-            faults[int(words[1])] = {"site": words[2], "stuck": int(words[3]), "rep": int(fields["rep"]),
-                                     "class": fields["class"], "unit": fields["unit"]}
-    if not faults:
-        fail("no faults in %s" % path)
-    return faults
-
-
-def read_status(path):
-    status = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            words = line.split()
-            if len(words) < 3 or not words[0].isdigit():
-                fail("%s:%d: not a status line: %s" % (path, number, line.strip()))
-            status[int(words[0])] = base(words[1])
-    if not status:
-        fail("no status lines in %s" % path)
-    return status
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from serial_inputs import DETECTED, fail, read_faults, read_status
 
 
 def read_grades(path):
@@ -85,84 +43,15 @@ def read_curve(path):
     return curve
 
 
-# Targets: every scan-path representative that the pattern run left undetected
-
-def command_targets(args):
-    faults = read_faults(args.faults)
-    status = read_status(args.status)
-    by_class = collections.Counter()
-    targets = []
-    for fid in sorted(status):
-        fault = faults.get(fid)
-        if fault is None or fault["rep"] != fid:
-            fail("status names fault %d, which is not a representative in %s" % (fid, args.faults))
-        if fault["class"] != "scan_path" or status[fid] in DETECTED:
-            continue
-        targets.append(fid)
-        by_class[status[fid]] += 1
-    if not targets:
-        fail("no undetected scan-path faults in %s" % args.status)
-    with open(args.out, "w") as handle:
-        handle.write("# undetected scan-path representatives of %s\n" % args.status)
-        handle.write("".join("%d\n" % fid for fid in targets))
-    print("serial targets: %d (%s)" % (len(targets), ", ".join("%s %d" % item for item in sorted(by_class.items()))))
-
-
-# The tester's protocol, from the replay data and the test description,
-# against what the engine applies
-
-def svh_value(text, name):
-    match = re.search(r"localparam\s+[^;]*?\b%s\b(?:\s*\[[^\]]*\])?\s*=\s*([^;]+);" % re.escape(name), text)
-    if not match:
-        fail("no %s in the replay setup" % name)
-    return match.group(1).strip()
-
-
-def bits_of(value):
-    return re.findall(r"\d+'b([01]+)", value)
-
-
-def command_protocol(args):
-    text = open(os.path.join(args.data, "pattern_replay_setup.svh")).read()
-    with open(args.test_description) as handle:
-        description = json.load(handle)
-    problems = []
-    if bits_of(svh_value(text, "SHIFT_CONTROLS")) != [SHIFT_CONTROLS]:
-        problems.append("shift controls %s" % svh_value(text, "SHIFT_CONTROLS"))
-    if bits_of(svh_value(text, "CAPTURE_CONTROLS")) != [CAPTURE_CONTROLS]:
-        problems.append("capture controls %s" % svh_value(text, "CAPTURE_CONTROLS"))
-    if set("".join(bits_of(svh_value(text, "CAPTURE_SCAN_IN")))) != {"0"}:
-        problems.append("capture scan_in is not all 0")
-    setup_controls = bits_of(svh_value(text, "SETUP_CONTROLS"))
-    setup_scan_in = bits_of(svh_value(text, "SETUP_SCAN_IN"))
-    pulses = [int(word) for word in re.findall(r"\d+", svh_value(text, "SETUP_PULSE"))]
-    if any(controls != SHIFT_CONTROLS for controls in setup_controls) or set("".join(setup_scan_in)) - {"0"}:
-        problems.append("test_setup is not a run of shift cycles with scan_in at 0")
-    if svh_value(text, "SHIFT_TABLE") != svh_value(text, "SETUP_TABLE"):
-        problems.append("test_setup runs on another waveform table than the shift")
-
-    lengths = [int(word) for word in re.findall(r"\d+", svh_value(text, "CHAIN_LENGTH"))]
-    shift = int(svh_value(text, "SHIFT"))
-    described = [chain["length"] for chain in description["chains"]]
-    if described != lengths or shift != max(lengths):
-        problems.append("chain lengths %s and shift %d against the test description's %s" % (lengths, shift,
-                                                                                             described))
-    for mode, scan_en in (("shift", 1), ("capture", 0)):
-        wanted = {"test_mode": 1, "scan_en": scan_en, "rst_n": 1, "trst_n": 1}
-        given = {key: description[mode].get(key) for key in wanted}
-        if given != wanted:
-            problems.append("%s mode in the test description is %s" % (mode, given))
-    if problems:
-        for problem in problems:
-            print("serial protocol: " + problem)
-        fail("the tester's protocol differs from the engine's")
-    with open(args.out, "w") as handle:
-        handle.write("%d\n" % sum(pulses))
-    print("serial protocol: shift %d cycles, %d setup pulses, capture with tms and tdi of each pattern" % (shift,
-                                                                                                         sum(pulses)))
-
-
 # Report: verdicts, classes, units, curve and plot
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
 
 def checkpoints(graded):
     points = []
@@ -201,6 +90,8 @@ def command_report(args):
     grades = read_grades(args.grades)
     curve = read_curve(args.curve)
     targets = [int(line) for line in open(args.targets) if line.strip() and not line.startswith("#")]
+    if args.status_out and not (args.netlist and args.patterns):
+        fail("--status-out needs --netlist and --patterns for its header")
     if sorted(grades) != sorted(targets):
         fail("%s does not grade exactly the targets of %s" % (args.grades, args.targets))
     members = collections.Counter(fault["rep"] for fault in faults.values())
@@ -231,6 +122,21 @@ def command_report(args):
     with open(args.verdicts, "w") as handle:
         handle.write("# fid site stuck unit claim verdict pattern chain position cycle\n")
         handle.write("\n".join(verdict_lines) + "\n")
+
+    # New detections in the status file's form, for the release's fault report
+    if args.status_out:
+        lines = ["# netlist sha256 %s patterns sha256 %s" % (sha256(args.netlist), sha256(args.patterns)),
+                 "# fid status pattern detail: scan path detected by the tester-order shift of patterns 0 to %d"
+                 % last_pattern]
+        for fid in targets:
+            grade = grades[fid]
+            if grade["verdict"] != "DT":
+                continue
+            detail = "chain=%d,position=%d,cycle=%d,claim=%s" % (grade["chain"], grade["position"], grade["cycle"],
+                                                                 status[fid])
+            lines.append("%d SP-TS %d %s" % (fid, grade["pattern"], detail))
+        with open(args.status_out, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
     # Coverage: the faults proved untestable in capture stay out of it
     counts = collections.Counter(status.values())
@@ -312,18 +218,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    targets = commands.add_parser("targets", help="undetected scan-path representatives")
-    targets.add_argument("--faults", required=True)
-    targets.add_argument("--status", required=True)
-    targets.add_argument("--out", required=True)
-    targets.set_defaults(run=command_targets)
-
-    protocol = commands.add_parser("protocol", help="setup pulses, after checking the tester's protocol")
-    protocol.add_argument("--data", required=True, help="replay data made from the STIL")
-    protocol.add_argument("--test-description", required=True)
-    protocol.add_argument("--out", required=True)
-    protocol.set_defaults(run=command_protocol)
-
     report = commands.add_parser("report", help="verdicts, summary by class and unit, curve and plot")
     report.add_argument("--faults", required=True)
     report.add_argument("--status", required=True)
@@ -334,6 +228,9 @@ def main():
     report.add_argument("--verdicts", required=True)
     report.add_argument("--out", required=True)
     report.add_argument("--plot")
+    report.add_argument("--status-out", help="new detections as status lines (SP-TS)")
+    report.add_argument("--netlist", help="netlist named in the status lines' header")
+    report.add_argument("--patterns", help="pattern set named in the status lines' header")
     report.set_defaults(run=command_report)
 
     spoil = commands.add_parser("spoil", help="grades copy with one detected and one undetected claim swapped")
