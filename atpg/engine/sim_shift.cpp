@@ -4,8 +4,12 @@
 #include <atomic>
 #include <chrono>
 #include <climits>
+#include <condition_variable>
 #include <functional>
+#include <memory>
+#include <mutex>
 #include <numeric>
+#include <string>
 #include <thread>
 #include <tuple>
 
@@ -56,6 +60,69 @@ struct Tap {
     int node;
     bool invert;
 };
+
+// A flop behind clock gates, with the enable and data terms of its next state
+struct Gated {
+    int state;
+    int enable;
+    int data;
+};
+
+// The model writes a gated flop's next state as en & d | ~en & q | d & q, under any set or reset
+std::vector<Gated> gated_flops(const Model& model)
+{
+    std::vector<Gated> gated;
+    for (auto& flop : model.flops) {
+        std::vector<int> stack{flop.next};
+        for (int depth = 0; depth < 4 && !stack.empty(); ++depth) {
+            std::vector<int> deeper;
+            bool found = false;
+            for (int node : stack) {
+                if (model.op[node] == Op::Or && model.fanins(node).size() == 3) {
+                    // Two terms hold the state: ~en & q and d & q, where d may itself be an inverter
+                    std::vector<int> with_state;
+                    for (int term : model.fanins(node)) {
+                        IdRange pair = model.fanins(term);
+                        if (model.op[term] != Op::And || pair.size() != 2)
+                            continue;
+                        if (pair[0] == flop.state)
+                            with_state.push_back(pair[1]);
+                        else if (pair[1] == flop.state)
+                            with_state.push_back(pair[0]);
+                    }
+                    int enable = -1, data = -1;
+                    for (size_t i = 0; i < with_state.size() && enable < 0; ++i)
+                        for (size_t j = 0; j < with_state.size() && enable < 0; ++j) {
+                            if (i == j || model.op[with_state[i]] != Op::Not)
+                                continue;
+                            int candidate = model.fanins(with_state[i])[0];
+                            for (int term : model.fanins(node)) {
+                                IdRange pair = model.fanins(term);
+                                if (model.op[term] == Op::And && pair.size() == 2 &&
+                                    ((pair[0] == candidate && pair[1] == with_state[j]) ||
+                                     (pair[1] == candidate && pair[0] == with_state[j]))) {
+                                    enable = candidate;
+                                    data = with_state[j];
+                                }
+                            }
+                        }
+                    if (enable >= 0) {
+                        gated.push_back({flop.state, enable, data});
+                        found = true;
+                        break;
+                    }
+                }
+                if (is_gate(model.op[node]))
+                    for (int fanin : model.fanins(node))
+                        deeper.push_back(fanin);
+            }
+            if (found)
+                break;
+            stack = deeper;
+        }
+    }
+    return gated;
+}
 
 // Shift-mode constants and simplified fanins of the fault-free design, shared by every runner
 struct ShiftBase {
@@ -258,7 +325,61 @@ public:
             if (local_of[entry.first] >= 0)
                 values[local_of[entry.first]] = entry.second;
         build_delay_lines(int(states.size()));
+
+        watched.clear();
+        if (gated)
+            for (const Gated& flop : *gated)
+                if (!fixed_one(flop.enable) && local_of[flop.state] >= 0)
+                    watched.push_back(flop);
     }
+
+    // The cell's UDP keeps its state on an unknown clock edge only if its data equal the state, and
+    // turns unknown on any change of its data while the clock stays unknown. A gated flop whose enable
+    // was unknown at the edge is therefore checked against its data once more after the edge, and
+    // again after every flop this turned unknown.
+    void record_gates()
+    {
+        edge.resize(watched.size());
+        for (size_t i = 0; i < watched.size(); ++i)
+            edge[i] = {current(watched[i].enable), current(watched[i].data)};
+    }
+
+    void unknown_clocks()
+    {
+        for (;;) {
+            bool pending = false;
+            for (size_t i = 0; i < watched.size() && !pending; ++i) {
+                uint64_t unknown_clock = ~(edge[i].first.one | edge[i].first.zero);
+                Word3 state = current(watched[i].state);
+                pending = unknown_clock & (state.one | state.zero);
+            }
+            if (!pending)
+                return;
+            evaluate();
+            bool changed = false;
+            for (size_t i = 0; i < watched.size(); ++i) {
+                uint64_t unknown_clock = ~(edge[i].first.one | edge[i].first.zero);
+                if (!unknown_clock)
+                    continue;
+                Word3 data = current(watched[i].data);
+                const Word3& before = edge[i].second;
+                Word3 state = current(watched[i].state);
+                uint64_t lanes = unknown_clock & ((data.one ^ before.one) | (data.zero ^ before.zero)) &
+                                 (state.one | state.zero);
+                if (!lanes)
+                    continue;
+                state.one &= ~lanes;
+                state.zero &= ~lanes;
+                set_state(watched[i].state, state);
+                changed = true;
+            }
+            if (!changed)
+                return;
+        }
+    }
+
+    bool has_watched() const { return !watched.empty(); }
+    const std::vector<Gated>* gated = nullptr;
 
     void cycle(const IntegrityStimulus& stimulus, int cycle)
     {
@@ -268,6 +389,136 @@ public:
             if (input.force >= 0)
                 apply(value, forces[input.force]);
         }
+        evaluate();
+    }
+
+    // scan_bits holds the value applied at each chain's scan input in this cycle
+    void cycle(const int8_t* scan_bits)
+    {
+        for (auto& input : inputs) {
+            Word3& value = values[input.local];
+            value = word_of(scan_bits[input.chain]);
+            if (input.force >= 0)
+                apply(value, forces[input.force]);
+        }
+        evaluate();
+    }
+
+    // One capture cycle of the whole design with scan_en at 0, for every copy, from the states the
+    // runner holds. The shift program stays valid after it, since its constants hold for any state.
+    void capture(int8_t tms, int8_t tdi, std::vector<Word3>& full)
+    {
+        full.resize(model.node_count());
+        for (auto& input : model.inputs) {
+            if (input.role == Role::Tms)
+                full[input.node] = word_of(tms);
+            else if (input.role == Role::Tdi)
+                full[input.node] = word_of(tdi);
+            else
+                full[input.node] = capture_input(input.role);
+        }
+        for (auto& constant : model.constants)
+            full[constant.node] = word_of(constant.value);
+        for (auto& unknown : model.unknowns)
+            full[unknown.node] = word_of(VX);
+        for (auto& flop : model.flops)
+            full[flop.state] = node_value(flop.state);
+        for (int node : forced_nodes)
+            if (!is_gate(model.op[node]))
+                apply(full[node], forces[force_of[node]]);
+        for (int node : model.order) {
+            Op op = model.op[node];
+            if (!is_gate(op))
+                continue;
+            Word3 result = eval_word(op, model.fanins(node), full.data());
+            if (force_of[node] >= 0)
+                apply(result, forces[force_of[node]]);
+            full[node] = result;
+        }
+
+        std::vector<std::pair<int, Word3>> next;
+        next.reserve(model.flops.size());
+        for (auto& flop : model.flops) {
+            Word3 value = full[flop.next];
+            if (force_of[flop.state] >= 0)
+                apply(value, forces[force_of[flop.state]]);
+            next.push_back({flop.state, value});
+        }
+        if (gated)
+            capture_unknown_clocks(full, next);
+        set_states(next);
+    }
+
+    // Gated flops whose enable was unknown at the capture edge, against their data after the edge
+    void capture_unknown_clocks(const std::vector<Word3>& full, std::vector<std::pair<int, Word3>>& next)
+    {
+        std::vector<int> index_of_state;
+        std::vector<Word3> after;
+        for (;;) {
+            bool pending = false;
+            if (index_of_state.empty()) {
+                index_of_state.assign(model.node_count(), -1);
+                for (size_t i = 0; i < next.size(); ++i)
+                    index_of_state[next[i].first] = int(i);
+            }
+            for (const Gated& flop : *gated) {
+                const Word3& enable = full[flop.enable];
+                const Word3& state = next[index_of_state[flop.state]].second;
+                if (~(enable.one | enable.zero) & (state.one | state.zero)) {
+                    pending = true;
+                    break;
+                }
+            }
+            if (!pending)
+                return;
+            after = full;
+            for (auto& entry : next)
+                after[entry.first] = entry.second;
+            for (int node : model.order) {
+                Op op = model.op[node];
+                if (!is_gate(op))
+                    continue;
+                Word3 result = eval_word(op, model.fanins(node), after.data());
+                if (force_of[node] >= 0)
+                    apply(result, forces[force_of[node]]);
+                after[node] = result;
+            }
+            bool changed = false;
+            for (const Gated& flop : *gated) {
+                const Word3& enable = full[flop.enable];
+                const Word3& before = full[flop.data];
+                const Word3& data = after[flop.data];
+                Word3& state = next[index_of_state[flop.state]].second;
+                uint64_t lanes = ~(enable.one | enable.zero) & ((data.one ^ before.one) | (data.zero ^ before.zero)) &
+                                 (state.one | state.zero);
+                if (!lanes)
+                    continue;
+                state.one &= ~lanes;
+                state.zero &= ~lanes;
+                if (force_of[flop.state] >= 0)
+                    apply(state, forces[force_of[flop.state]]);
+                changed = true;
+            }
+            if (!changed)
+                return;
+        }
+    }
+
+    // New values for flop states, which restart the delay lines
+    void set_states(const std::vector<std::pair<int, Word3>>& states)
+    {
+        for (int i = 0; i < int(latches.size()); ++i)
+            values[latches[i].state] = state_value(latches[i].state);
+        for (auto& entry : states) {
+            if (local_of[entry.first] < 0 || local_of[entry.first] >= int(latches.size()))
+                throw LoadError("flop state node " + std::to_string(entry.first) + " is not in the shift program");
+            values[local_of[entry.first]] = entry.second;
+        }
+        build_delay_lines(int(latches.size()));
+    }
+
+    void evaluate()
+    {
         Word3* value = values.data();
         const int* list = fanins.data();
         for (const Step& step : steps) {
@@ -348,6 +599,29 @@ public:
         const Word3& out = values[outputs[chain].node];
         return outputs[chain].invert ? Word3{out.zero, out.one} : out;
     }
+    // Value of any node the program reads, through its alias
+    Word3 current(int node) const
+    {
+        int target = alias[node];
+        if (local_of[target] < 0)
+            return constants[target];
+        return state_value(local_of[target]);
+    }
+
+    // A latched state changed after the edge; a cell fed from it sees the change a cycle later
+    void set_state(int node, Word3 value)
+    {
+        int local = local_of[node];
+        int head = local >= 0 && local < int(latches.size()) ? head_of_latch[local] : -1;
+        if (head < 0)
+            throw LoadError("state node " + std::to_string(node) + " is not latched by the shift program");
+        if (latches[local].force >= 0)
+            apply(value, forces[latches[local].force]);
+        values[local] = value;
+        if (history_mask[head] >= 0)
+            history[history_offset[head] + (tick & history_mask[head])] = value;
+    }
+
     Word3 node_value(int node) const
     {
         if (local_of[node] < 0)
@@ -570,6 +844,8 @@ private:
     }
     std::vector<Latch> latches;
     std::vector<Word3> latched;
+    std::vector<Gated> watched;
+    std::vector<std::pair<Word3, Word3>> edge;
 
     struct Delayed {
         int state;
@@ -922,6 +1198,473 @@ std::vector<SerialResult> serial_simulate(const Machine& machine, const std::vec
     }
     stats.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start_time).count();
     return results;
+}
+
+}  // namespace tre
+
+namespace tre {
+
+namespace {
+
+// Held value of each chain cell when 0 is shifted in, and the scan_out pin against the held value
+struct ChainPolarity {
+    std::vector<std::vector<int8_t>> load;
+    std::vector<std::vector<int8_t>> unload;
+};
+
+ChainPolarity probe_polarity(const Machine& machine, const ShiftBase& base, int shift)
+{
+    const Model& model = machine.model;
+    ShiftRunner runner(machine, base);
+    runner.start({});
+    runner.prepare(1, true);
+    int chains = model.chain_count();
+    std::vector<int8_t> zeros(chains, V0);
+    for (int cycle = 0; cycle < shift; ++cycle) {
+        runner.cycle(zeros.data());
+        runner.latch();
+    }
+
+    ChainPolarity polarity;
+    polarity.load.resize(chains);
+    polarity.unload.resize(chains);
+    for (int c = 0; c < chains; ++c) {
+        polarity.load[c].resize(model.chain_length(c));
+        polarity.unload[c].resize(model.chain_length(c));
+        for (int p = 0; p < model.chain_length(c); ++p) {
+            const Flop& flop = model.flops[model.chains[c][p]];
+            Word3 state = runner.node_value(flop.state);
+            if (!((state.one | state.zero) & 1))
+                throw LoadError("a shift of zeros leaves " + flop.instance + " unknown");
+            polarity.load[c][p] = int8_t(int(state.one & 1) ^ int(flop.held));
+        }
+    }
+    for (int cycle = 0; cycle < shift; ++cycle) {
+        runner.cycle(zeros.data());
+        for (int c = 0; c < chains; ++c) {
+            int length = model.chain_length(c);
+            if (cycle >= length)
+                continue;
+            Word3 out = runner.output(c);
+            if (!((out.one | out.zero) & 1))
+                throw LoadError("scan_out of chain " + std::to_string(c) + " unknown after a load of zeros");
+            int position = length - 1 - cycle;
+            polarity.unload[c][position] = int8_t(int(out.one & 1) ^ polarity.load[c][position]);
+        }
+        runner.latch();
+    }
+    return polarity;
+}
+
+// What the tester applies and expects in one load_unload: shift cycle major, chain minor
+struct ScanStep {
+    std::vector<int8_t> scan_in;
+    std::vector<int8_t> expect;
+};
+
+void scan_step(const Model& model, const ChainPolarity& polarity, const PatternSet& set, int shift, int load,
+               int unload, ScanStep& step)
+{
+    int chains = model.chain_count();
+    step.scan_in.assign(size_t(shift) * chains, V0);
+    step.expect.assign(size_t(shift) * chains, VX);
+    for (int c = 0; c < chains; ++c) {
+        int length = model.chain_length(c);
+        if (load >= 0) {
+            const Pattern& pattern = set.patterns[load];
+            for (int p = 0; p < length; ++p) {
+                int8_t held = pattern.load[c][p];
+                if (held == VX)
+                    throw LoadError("pattern " + std::to_string(pattern.number) + " has an unfilled load bit");
+                step.scan_in[size_t(shift - 1 - p) * chains + c] = int8_t(held ^ polarity.load[c][p]);
+            }
+        }
+        if (unload >= 0) {
+            const Pattern& pattern = set.patterns[unload];
+            if (int(pattern.unload[c].size()) != length)
+                throw LoadError("pattern " + std::to_string(pattern.number) + " has no unload of chain " +
+                                std::to_string(c));
+            for (int p = 0; p < length; ++p) {
+                int8_t held = pattern.unload[c][p];
+                if (held != VX)
+                    step.expect[size_t(length - 1 - p) * chains + c] = int8_t(held ^ polarity.unload[c][p]);
+            }
+        }
+    }
+}
+
+struct TesterWord {
+    std::unique_ptr<ShiftRunner> runner;
+    int first = 0;
+    int count = 0;
+    uint64_t pending = 0;
+    uint64_t detecting = 0;
+    int prepared = 0;
+    int next_step = 0;
+    bool busy = false;
+    bool done = false;
+    long long node_cycles = 0;
+    long long captures = 0;
+    std::vector<Word3> full;
+};
+
+// Per fault, by pattern index: detection, unknown bits so far, and where they first showed
+struct TesterTrace {
+    int detected_at = -1;
+    int first_unknown_at = -1;
+    std::vector<std::pair<int, long>> unknown_after;
+};
+
+}  // namespace
+
+TesterRun tester_simulate(const Machine& machine, const std::vector<int>& fault_ids, const PatternSet& set,
+                          const TesterOptions& options, void (*progress)(int graded, int detected, double seconds))
+{
+    auto start_time = std::chrono::steady_clock::now();
+    auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_time).count(); };
+    const Model& model = machine.model;
+    ShiftBase base = ShiftRunner::build_base(machine, options.plain);
+    const std::vector<int>& rank = base.rank;
+    int shift = model.max_chain_length();
+    int chains = model.chain_count();
+    for (int id : fault_ids)
+        if (model.fault(id).node < 0)
+            throw LoadError("scan path fault " + std::to_string(id) + " has no node to simulate");
+    if (set.patterns.empty())
+        throw LoadError("no patterns to shift");
+    int total = int(set.patterns.size());
+    int limit = options.max_patterns > 0 ? std::min(total, options.max_patterns) : total;
+    ChainPolarity polarity = probe_polarity(machine, base, shift);
+    std::vector<Gated> gated = gated_flops(model);
+
+    // Words in node order, with the few faults that make most of the design switch in words of their own
+    const int per_word = 63;
+    std::vector<int> sorted(fault_ids.size());
+    std::iota(sorted.begin(), sorted.end(), 0);
+    std::stable_sort(sorted.begin(), sorted.end(), [&](int a, int b) {
+        return rank[model.fault(fault_ids[a]).node] < rank[model.fault(fault_ids[b]).node];
+    });
+    auto stuck_of = [&](int first, int count) {
+        std::vector<std::pair<int, Force>> stuck;
+        for (int k = 0; k < count; ++k) {
+            const Fault& fault = model.fault(fault_ids[sorted[first + k]]);
+            uint64_t bit = uint64_t(1) << (k + 1);
+            stuck.push_back({fault.node, {bit, fault.stuck ? bit : 0}});
+        }
+        return stuck;
+    };
+    auto live_of = [](int count) { return count == 63 ? all_bits : (uint64_t(1) << (count + 1)) - 1; };
+    int pool_size = std::max(1, options.threads);
+    auto parallel = [&](int jobs, const std::function<void(int)>& body) {
+        std::atomic<int> next_job{0};
+        std::string error;
+        std::mutex error_lock;
+        auto loop = [&]() {
+            for (int job = next_job++; job < jobs; job = next_job++) {
+                try {
+                    body(job);
+                } catch (const std::exception& caught) {
+                    std::lock_guard<std::mutex> guard(error_lock);
+                    if (error.empty())
+                        error = caught.what();
+                    next_job = jobs;
+                }
+            }
+        };
+        std::vector<std::thread> pool;
+        for (int t = 1; t < std::min(pool_size, jobs); ++t)
+            pool.emplace_back(loop);
+        loop();
+        for (auto& thread : pool)
+            thread.join();
+        if (!error.empty())
+            throw LoadError(error);
+    };
+
+    int good_size = 0;
+    {
+        ShiftRunner runner(machine, base);
+        runner.start({});
+        runner.prepare(1, true);
+        good_size = runner.program_size();
+    }
+    int heavy_size = std::max(2 * good_size, model.node_count() / 20);
+    std::vector<uint8_t> heavy(sorted.size(), 0);
+    {
+        int first_words = int((sorted.size() + per_word - 1) / per_word);
+        parallel(first_words, [&](int word) {
+            ShiftRunner runner(machine, base);
+            int first = word * per_word;
+            int count = std::min(per_word, int(sorted.size()) - first);
+            runner.start(stuck_of(first, count));
+            runner.prepare(live_of(count), true);
+            if (runner.program_size() <= heavy_size)
+                return;
+            for (int k = 0; k < count; ++k) {
+                runner.start(stuck_of(first + k, 1));
+                runner.prepare(3, true);
+                heavy[first + k] = runner.program_size() > heavy_size;
+            }
+        });
+    }
+    std::vector<int> grouped;
+    for (size_t i = 0; i < sorted.size(); ++i)
+        if (!heavy[i])
+            grouped.push_back(sorted[i]);
+    for (size_t i = 0; i < sorted.size(); ++i)
+        if (heavy[i])
+            grouped.push_back(sorted[i]);
+    sorted = grouped;
+
+    TesterRun run;
+    run.gated_flops = int(gated.size());
+    run.heavy_faults = int(std::count(heavy.begin(), heavy.end(), 1));
+    run.results.assign(fault_ids.size(), TesterResult{});
+    run.new_per_pattern.assign(total, 0);
+
+    // Every copy starts with the chains unknown and the flops outside them settled, then takes the setup pulses
+    std::vector<std::pair<int, Word3>> outside;
+    for (auto& flop : model.flops)
+        if (flop.chain < 0)
+            outside.push_back({flop.state, machine.settled[flop.index]});
+    int word_count = int((sorted.size() + per_word - 1) / per_word);
+    std::vector<TesterWord> words(word_count);
+    std::vector<int8_t> zeros(chains, V0);
+    parallel(word_count, [&](int w) {
+        TesterWord& word = words[w];
+        word.first = w * per_word;
+        word.count = std::min(per_word, int(sorted.size()) - word.first);
+        word.runner.reset(new ShiftRunner(machine, base));
+        word.runner->gated = &gated;
+        word.pending = live_of(word.count) & ~uint64_t(1);
+        word.prepared = word.count;
+        word.runner->start(stuck_of(word.first, word.count));
+        word.runner->prepare(word.pending | 1, true);
+        word.runner->set_states(outside);
+        for (int pulse = 0; pulse < options.setup_pulses; ++pulse) {
+            word.runner->cycle(zeros.data());
+            if (word.runner->has_watched())
+                word.runner->record_gates();
+            word.runner->latch();
+            if (word.runner->has_watched())
+                word.runner->unknown_clocks();
+        }
+    });
+    run.words = word_count;
+    run.setup_seconds = elapsed();
+
+    // Step k shifts in the load of pattern k while pattern k - 1 is unloaded, after the capture of k - 1.
+    // Words go at their own pace, up to a window ahead of the slowest, and a pattern's count of new
+    // detections is complete once every word has unloaded it.
+    std::vector<TesterTrace> traces(fault_ids.size());
+    std::vector<int> found_at(total, 0);
+    const int window = 32;
+    int stop_at = -1;
+    int checked = -1;
+    int last_gain = -1;
+    int detected = 0;
+    std::mutex lock;
+    std::condition_variable wake;
+    std::string error;
+
+    auto run_step = [&](TesterWord& word, int k, ScanStep& step) {
+        ShiftRunner& runner = *word.runner;
+        int load = k < total ? k : -1;
+        int unload = k - 1;
+        scan_step(model, polarity, set, shift, load, unload, step);
+        if (unload >= 0 && set.patterns[unload].kind != "integrity") {
+            const Pattern& pattern = set.patterns[unload];
+            runner.capture(pattern.tms, pattern.tdi, word.full);
+            ++word.captures;
+        }
+        for (int cycle = 0; cycle < shift; ++cycle) {
+            runner.cycle(&step.scan_in[size_t(cycle) * chains]);
+            word.node_cycles += runner.program_size();
+            if (unload >= 0) {
+                uint64_t watch = word.pending | word.detecting;
+                for (int c = 0; c < chains; ++c) {
+                    int8_t wanted = step.expect[size_t(cycle) * chains + c];
+                    if (wanted == VX)
+                        continue;
+                    Word3 out = runner.output(c);
+                    if (!((wanted == V1 ? out.one : out.zero) & 1))
+                        throw LoadError("the fault-free machine unloads pattern " +
+                                        std::to_string(set.patterns[unload].number) + " chain " + std::to_string(c) +
+                                        " cycle " + std::to_string(cycle) + " unlike the pattern set");
+                    uint64_t differ = (wanted == V1 ? out.zero : out.one) & watch;
+                    uint64_t unknown = ~(out.one | out.zero) & watch;
+                    while (differ) {
+                        int bit = __builtin_ctzll(differ);
+                        differ &= differ - 1;
+                        int index = sorted[word.first + bit - 1];
+                        TesterResult& result = run.results[index];
+                        if ((word.pending >> bit) & 1) {
+                            traces[index].detected_at = unload;
+                            result.cycle = cycle;
+                            result.chain = c;
+                            result.position = model.chain_length(c) - 1 - cycle;
+                            word.pending &= ~(uint64_t(1) << bit);
+                            word.detecting |= uint64_t(1) << bit;
+                        }
+                        ++result.wrong;
+                    }
+                    while (unknown) {
+                        int bit = __builtin_ctzll(unknown);
+                        unknown &= unknown - 1;
+                        int index = sorted[word.first + bit - 1];
+                        if (traces[index].first_unknown_at < 0)
+                            traces[index].first_unknown_at = unload;
+                        ++run.results[index].unknown;
+                    }
+                }
+            }
+            if (runner.has_watched())
+                runner.record_gates();
+            runner.latch();
+            if (runner.has_watched())
+                runner.unknown_clocks();
+        }
+
+        // The fault-free copy must hold exactly the load
+        if (load >= 0)
+            for (auto& flop : model.flops) {
+                if (flop.chain < 0)
+                    continue;
+                int8_t held = set.patterns[load].load[flop.chain][flop.position];
+                Word3 state = runner.node_value(flop.state);
+                uint64_t bit = (held ^ int(flop.held)) ? state.one : state.zero;
+                if (!(bit & 1))
+                    throw LoadError("the fault-free machine does not hold the load of pattern " +
+                                    std::to_string(set.patterns[load].number) + " in " + flop.instance);
+            }
+
+        if (unload >= 0)
+            for (int bit = 1; bit <= word.count; ++bit) {
+                int index = sorted[word.first + bit - 1];
+                long unknown = run.results[index].unknown;
+                auto& after = traces[index].unknown_after;
+                if (unknown && (after.empty() || after.back().second != unknown))
+                    after.push_back({unload, unknown});
+            }
+        int found = __builtin_popcountll(word.detecting);
+        word.detecting = 0;
+        int left = __builtin_popcountll(word.pending);
+        if (left && 2 * left <= word.prepared && !options.plain) {
+            runner.prepare(word.pending | 1, true);
+            word.prepared = left;
+        }
+        return found;
+    };
+
+    // Patterns whose counts are complete extend the curve, and the stop rule is tried on each. Called
+    // with the lock held.
+    auto advance = [&]() {
+        int frontier = INT_MAX;
+        for (auto& word : words)
+            if (!word.done)
+                frontier = std::min(frontier, word.next_step);
+        int complete = frontier == INT_MAX ? total : std::min(total, frontier - 1);
+        for (int u = checked + 1; u < complete && stop_at < 0; ++u) {
+            checked = u;
+            detected += found_at[u];
+            if (found_at[u])
+                last_gain = u;
+            if (progress)
+                progress(u + 1, detected, elapsed());
+            bool rule = options.stop_after > 0 && u - last_gain >= options.stop_after;
+            if (u + 1 >= limit || rule || detected == int(fault_ids.size())) {
+                stop_at = u;
+                run.stopped_by_rule = rule;
+            }
+        }
+    };
+
+    auto worker = [&]() {
+        ScanStep step;
+        std::unique_lock<std::mutex> guard(lock);
+        for (;;) {
+            if (!error.empty() || stop_at >= 0)
+                break;
+            int frontier = INT_MAX;
+            for (auto& word : words)
+                if (!word.done)
+                    frontier = std::min(frontier, word.next_step);
+            TesterWord* chosen = nullptr;
+            for (auto& word : words)
+                if (!word.done && !word.busy && word.next_step <= frontier + window &&
+                    (!chosen || word.next_step < chosen->next_step))
+                    chosen = &word;
+            bool anyone_busy = std::any_of(words.begin(), words.end(), [](const TesterWord& word) { return word.busy; });
+            if (!chosen) {
+                if (!anyone_busy)
+                    break;
+                wake.wait(guard);
+                continue;
+            }
+            chosen->busy = true;
+            int k = chosen->next_step;
+            guard.unlock();
+            int found = 0;
+            try {
+                found = run_step(*chosen, k, step);
+            } catch (const std::exception& caught) {
+                guard.lock();
+                if (error.empty())
+                    error = caught.what();
+                chosen->busy = false;
+                wake.notify_all();
+                break;
+            }
+            guard.lock();
+            chosen->busy = false;
+            if (k >= 1)
+                found_at[k - 1] += found;
+            chosen->next_step = k + 1;
+            if (!chosen->pending || k >= total)
+                chosen->done = true;
+            advance();
+            wake.notify_all();
+        }
+    };
+    std::vector<std::thread> pool;
+    for (int t = 1; t < pool_size; ++t)
+        pool.emplace_back(worker);
+    worker();
+    for (auto& thread : pool)
+        thread.join();
+    if (!error.empty())
+        throw LoadError(error);
+    if (stop_at < 0)
+        throw LoadError("the serial grade ended without a last pattern");
+
+    // Words that ran past the last pattern give back what they saw after it
+    run.graded = stop_at + 1;
+    run.new_per_pattern.assign(run.graded, 0);
+    for (size_t i = 0; i < traces.size(); ++i) {
+        TesterTrace& trace = traces[i];
+        TesterResult& result = run.results[i];
+        if (trace.detected_at > stop_at) {
+            trace.detected_at = -1;
+            result = TesterResult{};
+        }
+        long unknown = 0;
+        for (auto& entry : trace.unknown_after)
+            if (entry.first <= stop_at)
+                unknown = entry.second;
+        result.unknown = unknown;
+        if (trace.first_unknown_at >= 0 && trace.first_unknown_at <= stop_at)
+            result.first_unknown = set.patterns[trace.first_unknown_at].number;
+        if (trace.detected_at >= 0) {
+            result.pattern = set.patterns[trace.detected_at].number;
+            ++run.new_per_pattern[trace.detected_at];
+        }
+    }
+    for (auto& word : words) {
+        run.node_cycles += word.node_cycles;
+        run.captures += word.captures;
+    }
+    run.seconds = elapsed();
+    return run;
 }
 
 }  // namespace tre
