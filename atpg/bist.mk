@@ -87,6 +87,16 @@ bist-conditions: bist-grade-setup
 	$(BIST_GRADE) conditions --plan $(BIST_GRADE_DIR)/conditions.plan --batch $(BIST_GRADE_DIR)/conditions \
 		--expect 0000000000000011
 
+# clk, ce_in and we_in faults again from a known power-up word, outside the grade
+bist-power-up: bist-grade-setup
+	@test -f $(BIST_GRADE_LIMIT) || { echo "missing $(BIST_GRADE_LIMIT): make bist-grade-good first"; exit 1; }
+	$(BIST_GRADE) power-up-plan --faults $(BIST_GRADE_FAULTS) --limit $(BIST_GRADE_LIMIT) \
+		--plan $(BIST_GRADE_DIR)/power_up.plan --lanes $(BIST_GRADE_DIR)/power_up.lanes
+	$(call bist_grade_batch,$(BIST_GRADE_DIR)/power_up.lanes,$(BIST_GRADE_DIR)/power_up,$(BIST_GRADE_DIR)/netlist,\
+		$(BIST_GRADE_SOURCES))
+	$(BIST_GRADE) power-up --faults $(BIST_GRADE_FAULTS) --limit $(BIST_GRADE_LIMIT) --plan $(BIST_GRADE_DIR)/power_up.plan \
+		--lanes $(BIST_GRADE_DIR)/power_up.lanes --batch $(BIST_GRADE_DIR)/power_up
+
 # Release RTL (rtl/ with the ECO's RTL patch), as a copy of our own
 BIST_RTL_DIR := $(BIST_GRADE_DIR)/rtl
 $(BIST_RTL_DIR)/rtl.txt: $(SYNTH_RTL) eco/tap_reset_rtl.patch
@@ -134,4 +144,4 @@ bist-grade-bad: bist-grade-rtl-runs
 		|| { echo "bist-grade-bad: the check did not name exactly the two spoiled claims"; exit 1; }
 	@echo "bist-grade-bad: the check refused both spoiled claims"
 
-.PHONY: bist-conditions bist-grade-rtl-runs bist-grade-check bist-grade-bad
+.PHONY: bist-conditions bist-power-up bist-grade-rtl-runs bist-grade-check bist-grade-bad
