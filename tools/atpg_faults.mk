@@ -63,6 +63,7 @@ $(FAULT_RUN)/sample.txt: $(FAULT_STATUS) $(FAULT_FAULTS) atpg/fault_sample.py
 fault-check: $(FAULT_CELLS)/macros.v $(FAULT_RUN)/sample.txt $(FAULT_DATA)/pattern_info.hex
 	$(call fault_run,$(FAULT_RUN)/sample.txt,$(FAULT_RUN),$(FAULT_PARTS),$(FAULT_SERIAL_PARTS))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fault-check-serial
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bist-grade-check
 
 # Claims of the serial grade: detected faults from every claim class and
 # undetected ones, each shifted through the scan ports over exactly the
