@@ -44,7 +44,7 @@ help:
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make views       hand-off of the present release, with the pattern set, into build/eco/views"
 	@echo "make views-check LEF pins and timing models against the routed layout"
-	@echo "make signoff     release 1.2: release 1.1 rebuilt and signed off, its pattern set made and checked"
+	@echo "make signoff     release 1.3: release 1.1 rebuilt and signed off, its pattern set made and checked"
 	@echo "make release-1.1 release 1.1 alone: release 1.0 rebuilt, the ECO on it, its sign-off and checks"
 	@echo "make release-1.0 release 1.0 alone: its sign-off and checks"
 	@echo "make pattern-checks  STIL read-back and the replay of the pattern set on the routed netlist"
@@ -147,8 +147,9 @@ pattern-checks: views
 	if [ -n "$$failed" ]; then echo "pattern checks failed:$$failed"; exit 1; fi; \
 	echo "pattern checks passed"
 
-# Release 1.2: release 1.1 rebuilt and signed off, and its production
-# patterns made, written into the hand-off and checked
+# Release 1.3: release 1.1 rebuilt and signed off, and its production
+# patterns made, graded with the committed records of the BIST and serial
+# grades, written into the hand-off and checked
 signoff: flow-final views-1.0
 	@status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \

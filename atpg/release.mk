@@ -9,12 +9,24 @@ $(ATPG_REPORT_DIR)/groups.json: $(ATPG_MODEL_DIR)/model.txt $(ATPG_FAULTS) atpg/
 	@mkdir -p $(ATPG_REPORT_DIR)
 	python3 atpg/fault_groups.py --model $(ATPG_MODEL_DIR)/model.txt --faults $(ATPG_FAULTS) --out $@
 
-# Classes, coverage, units, groups and tester time. The STIL checksum goes in, so
+# Records of the two grades that run as targets of their own (memory BIST
+# on the macro pins, and the scan path over the tester's shift). Each names
+# the checksums of what it was made on, and the report refuses a record made
+# on another netlist or pattern set.
+GRADE_RECORD_DIR := atpg/grades
+BIST_GRADE_RECORD := $(GRADE_RECORD_DIR)/bist.txt
+SERIAL_GRADE_RECORD := $(GRADE_RECORD_DIR)/serial.txt
+
+# Classes, coverage, units, groups and tester time, for the scan test and
+# for the production test with memory BIST. The STIL checksum goes in, so
 # the report follows the written file.
-$(ATPG_REPORT): $(ATPG_PATTERN_DIR)/status.txt $(STIL_FILE) $(ATPG_REPORT_DIR)/groups.json atpg/report.py
+$(ATPG_REPORT): $(ATPG_PATTERN_DIR)/status.txt $(STIL_FILE) $(ATPG_REPORT_DIR)/groups.json atpg/report.py \
+		$(BIST_GRADE_RECORD) $(SERIAL_GRADE_RECORD)
 	python3 atpg/report.py --faults $(ATPG_FAULTS) --status $(ATPG_PATTERN_DIR)/status.txt \
 		--clock $(ATPG_MODEL_DIR)/clock_faults.txt --patterns $(ATPG_PATTERN_DIR)/patterns.txt \
 		--stil $(STIL_FILE) --run-log $(ATPG_PATTERN_DIR)/run.log --groups $(ATPG_REPORT_DIR)/groups.json \
+		--shift-grade $(SERIAL_GRADE_RECORD) --netlist $(ATPG_NETLIST) \
+		--bist-grade $(BIST_GRADE_RECORD) --bist-netlist $(ECO_NETLIST) \
 		--json $@ --text $(ATPG_REPORT_DIR)/report.txt
 	@cat $(ATPG_REPORT_DIR)/report.txt
 
@@ -27,9 +39,32 @@ ifneq ($(abspath $(VIEW_DIR)),$(abspath $(ECO_VIEW_DIR)))
 $(ATPG_NETLIST): $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) $(ECO_VIEW_DIR)/tre_slice.v
 
-$(ECO_TEST_DESCRIPTION): $(ECO_CHAIN_DESCRIPTION) $(ATPG_REPORT) atpg/describe_patterns.py
+$(ECO_TEST_DESCRIPTION): $(ECO_CHAIN_DESCRIPTION) $(ATPG_REPORT) $(BIST_GRADE_RECORD) atpg/describe_patterns.py
 	@mkdir -p $(dir $@)
-	python3 atpg/describe_patterns.py $(ECO_CHAIN_DESCRIPTION) $(ATPG_REPORT) $(notdir $(STIL_FILE)) $@
+	python3 atpg/describe_patterns.py $(ECO_CHAIN_DESCRIPTION) $(ATPG_REPORT) $(notdir $(STIL_FILE)) $@ \
+		--bist-record $(BIST_GRADE_RECORD)
 endif
 
-.PHONY: atpg-report
+# A grade run leaves its record in build/grades, which must equal the
+# committed one. GRADE_UPDATE=1 writes the committed record instead.
+GRADE_BUILD_DIR := build/grades
+define grade_record_compare
+	@if [ "$(GRADE_UPDATE)" = 1 ]; then cp $(GRADE_BUILD_DIR)/$(1) $(GRADE_RECORD_DIR)/$(1); \
+		echo "wrote $(GRADE_RECORD_DIR)/$(1)"; \
+	elif cmp -s $(GRADE_BUILD_DIR)/$(1) $(GRADE_RECORD_DIR)/$(1); then \
+		echo "$(GRADE_RECORD_DIR)/$(1): the grade gives the committed record"; \
+	else diff $(GRADE_BUILD_DIR)/$(1) $(GRADE_RECORD_DIR)/$(1) | head -10; \
+		echo "$(GRADE_RECORD_DIR)/$(1): the grade differs from the committed record"; exit 1; fi
+endef
+
+bist-grade-record:
+	python3 atpg/grade_record.py bist --grade $(BIST_GRADE_DIR)/grade.txt --limit $(BIST_GRADE_DIR)/limit.txt \
+		--netlist $(BIST_GRADE_NETLIST) --out $(GRADE_BUILD_DIR)/bist.txt
+	$(call grade_record_compare,bist.txt)
+
+serial-grade-record:
+	python3 atpg/grade_record.py serial --status $(SERIAL_DIR)/status.txt --netlist $(SERIAL_NETLIST) \
+		--patterns $(SERIAL_PATTERNS) --out $(GRADE_BUILD_DIR)/serial.txt
+	$(call grade_record_compare,serial.txt)
+
+.PHONY: atpg-report bist-grade-record serial-grade-record
