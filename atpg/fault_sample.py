@@ -257,11 +257,12 @@ def command_draw_serial(args):
     left = sorted(set(detected) - chosen)
     chosen.update(generator.sample(left, min(len(left), max(0, args.detected - len(chosen)))))
     undetected = []
-    for verdict in ("PT", "ND"):
+    for verdict in args.undetected_verdicts.split(","):
         for (kind, claim), members in sorted(groups.items()):
             if kind == verdict:
                 undetected += generator.sample(members, min(len(members), args.per_class))
-    left = sorted(fid for fid in grades if grades[fid]["verdict"] != "DT" and fid not in undetected)
+    left = sorted(fid for fid in grades if grades[fid]["verdict"] in args.undetected_verdicts.split(",")
+                  and fid not in undetected)
     undetected += generator.sample(left, min(len(left), max(0, args.undetected - len(undetected))))
     if args.only:
         chosen = {int(line) for line in open(args.only) if line.strip()}
@@ -647,7 +648,7 @@ def command_bench(args):
     lines.append("endfunction")
     os.makedirs(args.out, exist_ok=True)
     for name in os.listdir(args.out):
-        if name.endswith((".jobs", ".log")):
+        if name.endswith((".jobs", ".job", ".log")):
             os.remove(os.path.join(args.out, name))
     with open(os.path.join(args.out, "fault_force_cases.svh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -1099,6 +1100,8 @@ def main():
     serial.add_argument("--latest", type=int, default=1, help="faults with the latest detections")
     serial.add_argument("--per-band", type=int, default=4,
                         help="least detected faults of each band of first patterns (0, 1, 2, 3 to 9, 10 to 99, ...)")
+    serial.add_argument("--undetected-verdicts", default="PT,ND",
+                        help="verdicts the undetected faults are drawn from (PT, ND or both)")
     serial.add_argument("--only", help="file of fault ids to take instead of a random draw")
     serial.set_defaults(run=command_draw_serial)
 
