@@ -33,7 +33,11 @@ FAULT_PARALLEL = -D FAULT_PARALLEL -D FAULT_PRELOAD=fault_force_tb.preload
 
 # One check: sample, folder, capture parts, serial parts, and for claims of
 # the serial grade its tester-order parts and grades. Every part is one
-# simulator run, all at once, and the judgement reads their logs.
+# simulator run, all at once, and the judgement reads their logs. A
+# tester-order part runs its jobs one after another, each in a simulator run
+# of its own, because the simulator's memory grows with the cycles run while
+# the chains carry unknowns: two runs of about 1,800 patterns each were
+# stopped by the kernel at 17 and 23 GB.
 define fault_run
 	python3 atpg/fault_sample.py bench --sample $(1) --data $(FAULT_DATA) --netlist $(ATPG_NETLIST) \
 		--models $(FAULT_MODELS) --parts $(3) --serial-parts $(4) --tester-parts $(or $(5),1) --out $(2)
@@ -47,7 +51,11 @@ define fault_run
 	done; \
 	for jobs in $(2)/tester_*.jobs; do \
 		[ -e "$$jobs" ] || continue; \
-		$(call FAULT_SIM,$(2)) +tester +jobs=$$jobs > $${jobs%.jobs}.log 2>&1 & \
+		( job=0; while read -r case end; do \
+			echo "$$case $$end" > $${jobs%.jobs}_$$job.job; \
+			$(call FAULT_SIM,$(2)) +tester +jobs=$${jobs%.jobs}_$$job.job > $${jobs%.jobs}_$$job.log 2>&1; \
+			job=$$((job + 1)); \
+		done < $$jobs ) & \
 	done; \
 	for job in $$(jobs -p); do wait $$job; done; \
 	grep -hE 'FATAL|FAULT FORCE FAIL|: error' $(2)/*.log | head -5; \
