@@ -328,6 +328,35 @@ module fault_force_tb;
       $fatal(1, "FAULT FORCE FAIL: the flops outside the chains do not settle again after case %0d", index);
   endtask
 
+  // One shift or capture cycle of a tester-order job, without the fault and
+  // preload handling of tester_cycle
+  task tester_step(input bit capture, input logic [4:0] controls, input logic [15:0] scan_data,
+                   output logic [15:0] seen);
+    if (capture) begin
+      #(CAPTURE_INPUT);
+      {scan_en, test_mode, trst_n, tms, tdi} = controls;
+      scan_in = scan_data;
+      #(CAPTURE_STROBE - CAPTURE_INPUT);
+      seen = scan_out;
+      #(CAPTURE_RISE - CAPTURE_STROBE);
+      test_clock = 1'b1;
+      #(CAPTURE_FALL - CAPTURE_RISE);
+      test_clock = 1'b0;
+      #(CAPTURE_PERIOD - CAPTURE_FALL);
+    end else begin
+      #(SHIFT_INPUT);
+      {scan_en, test_mode, trst_n, tms, tdi} = controls;
+      scan_in = scan_data;
+      #(SHIFT_STROBE - SHIFT_INPUT);
+      seen = scan_out;
+      #(SHIFT_RISE - SHIFT_STROBE);
+      test_clock = 1'b1;
+      #(SHIFT_FALL - SHIFT_RISE);
+      test_clock = 1'b0;
+      #(SHIFT_PERIOD - SHIFT_FALL);
+    end
+  endtask
+
   // Tester order: the chains are filled with unknowns and the fault goes on
   // in test_setup. The patterns follow as the STIL has them, each load
   // shifted in while the one before it is unloaded, up to the unload of
@@ -354,7 +383,7 @@ module fault_force_tb;
       first_chain = -1;
       for (int cycle = 0; cycle < SHIFT; cycle++) begin
         applied = pattern < PATTERNS ? serial_in[pattern * SHIFT + cycle] : 16'h0000;
-        tester_cycle(SHIFT_TABLE, SHIFT_CONTROLS, applied, 1'b1, 1'b0, -1, seen, captured);
+        tester_step(1'b0, SHIFT_CONTROLS, applied, seen);
         if (pattern == 0)
           continue;
         wanted = serial_out[(pattern - 1) * SHIFT + cycle];
@@ -386,7 +415,7 @@ module fault_force_tb;
       if (pattern <= last && info[pattern][2]) begin
         controls = CAPTURE_CONTROLS;
         controls[1:0] = info[pattern][1:0];
-        tester_cycle(CAPTURE_TABLE, controls, CAPTURE_SCAN_IN, 1'b1, 1'b0, -1, seen, captured);
+        tester_step(1'b1, controls, CAPTURE_SCAN_IN, seen);
       end
     end
     $display("TESTER DONE %0d %0d %0d %0d %0d", index, pattern_number(last), unloaded, total_bits, total_unknown);
