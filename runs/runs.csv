@@ -41,3 +41,7 @@ atpg_01,2026-12-21,7820b78,stuck-at patterns,,,,,,,,pattern run on release 1.1's
 full9,2026-12-21,7820b78,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signoff of release 1.2 from a clean checkout with build/ empty: both DEFs identical to atpg_01's rebuild; SIGNOFF PASS with 31 checks passed; own checks of the ECO pass; pattern run identical to atpg_01 (same patterns.txt; status.txt and STIL); STIL read back; replay of 6337 patterns by parallel load and 18 serially with 0 mismatches and 0 unknown; 95 min
 rel4,2026-12-21,7820b78,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full9: SIGNOFF PASS with 31 checks passed; nothing open; 31 min
 ci7,2026-12-21,e815f95,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME beside the forced-fault cross-check: make test passes in 14 min; the pattern generator's and STIL tests pass and their wrong-answer cases fail; mutants 29 of 30; placed netlist equivalent; a first try on 927d69d failed in the reference model's case check; which took the new STIL case folder for one of its own
+atpg_02,2026-12-21,82e5ccd,stuck-at patterns and production test grades,,,,,,,,release 1.3 on release 1.1's routed netlist: generator limits raised (AB 244 to 83; 163 to RE); 6310 patterns; serial grade of the tester's shift 1275 scan-path faults more; BIST grade 4256 of 4316 macro-pin faults under both read models; scan test 97.09% and production test 98.54% (estimate) collapsed test coverage; forced-fault cross-check of the capture; serial and BIST claims; RTL replay clean and the bypass-bit mutant caught in 1220 patterns
+full10,2026-12-21,82e5ccd,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signoff of release 1.3 from a clean checkout with build/ empty: both DEFs identical to full9's; SIGNOFF PASS with 31 checks passed; own checks of the ECO pass; pattern set byte for byte atpg_02's; both grade records accepted; STIL read back; untestable check passes; replay of 6310 patterns by parallel load and 18 serially with 0 mismatches and 0 unknown; 120 min
+ci8,2026-12-21,82e5ccd,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME beside run full10: make test passes in 20 min; the new tester-order self-tests pass and their wrong-answer case fails; a first try that also cleared the environment failed for want of FLOW_HOME (the cell models came out empty and the circuit tests failed)
+rel5,2026-12-21,82e5ccd,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full10: SIGNOFF PASS with 31 checks passed; nothing open; 32 min
