@@ -86,7 +86,23 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
    * - forced-fault cross-check
      - ``fault-check``
      - a sample of faults drawn with a fixed seed from every class, each forced on one pin of the routed netlist: a fault claimed detected mismatches on the pattern that claims it, serially for scan-path faults, and a fault claimed undetected mismatches on no pattern
-     - a copy of the claims with one detected fault marked undetected and one undetected fault marked detected (``fault-check-bad``, run on a set of 1,748 random patterns): both refused
+     - a copy of the claims with one detected fault marked undetected and one undetected fault marked detected (``fault-check-bad``, run on release 1.3's set): both refused
+   * - untestable claims
+     - ``atpg-untestable-check``
+     - no fault that the status calls untestable (RE, UB, UM, UN, UO) is detected by the written patterns in our fault simulator
+     - a status with one detected fault marked RE (``atpg-untestable-check-bad``): refused by name
+   * - memory BIST grade
+     - ``bist-grade``, ``bist-grade-check``
+     - every macro-pin fault forced on its own pin wire in a copy of the macro model and run through the TAP on the routed netlist under a read-old and a write-through model; the copy sees exactly the model's accesses in the fault-free run; a shared run is judged fault by fault only if done is read in time and no macro without a fault shows a bit; a sample of 120 faults forced again alone on the release RTL agrees with every verdict and own fail bit
+     - a grade with one detected fault marked undetected and one undetected marked detected (``bist-grade-bad``): both refused, exactly
+   * - serial grade of the tester's shift
+     - ``serial-grade``, ``fault-check-serial``
+     - the undetected scan-path faults simulated over the patterns in the tester's order, chain state carried over, until 300 patterns in a row detect nothing new; a sample of newly detected and undetected faults shifted through the scan ports of the routed netlist over the same patterns agrees with every claim
+     - a grade with two claims flipped (``fault-check-serial-bad``): both refused, and the engine's wrong-answer case (``bad_tester_order``)
+   * - grade records
+     - ``bist-grade-record``, ``serial-grade-record``, ``atpg-report``
+     - a grade run gives exactly the committed record, and the report takes a record only with the checksums of the netlist and patterns of the build
+     - a record given another netlist: refused
    * - pattern replay on the RTL
      - ``rtl-replay``, ``rtl-replay-mutant``
      - the patterns loaded into the RTL registers of the chain cells match every unload bit that the RTL knows, and every bit with the functional inputs filled with 0, 1 or random values; the mutant of bank 1's bypass bit 118 mismatches
@@ -134,3 +150,5 @@ The bad table bank of the random-start row is made as below and replaces ``rtl/t
    sed "s/entries >= 3'd4;/entries >= 3'd5;/" rtl/tre_table_bank.v > bad_bank.v
 
 Release 1.2 adds the checks of the pattern set. ``make signoff`` runs the pattern run, the STIL read-back and both replays on the routed netlist. The forced-fault cross-check and the RTL replays are make targets of their own, run on the same netlist and patterns and recorded (record atpg_01).
+
+Release 1.3 adds the untestable check to ``make signoff``, and the two grades of the production test with their cross-checks. The grades take longer together than the 20 minutes on 8 CPUs that would put them inside ``make signoff``, so they run as targets of their own on a build with the release's netlist and patterns, and their records are committed. ``make signoff`` reads the records and refuses one made on another netlist or pattern set (record atpg_02).

@@ -142,3 +142,43 @@ Release 1.2 adds the production scan patterns and their fault grading on the rou
      - A fault that reaches an unmasked bit only as an unknown (a stuck select on a bank's bypass passing the macro's read data) could be called detected, and a four-state replay would agree with the claim.
      - Such a fault is possibly detected and counts as not detected. The replay reports unknowns on unmasked bits apart from mismatches.
      - the replay of the whole set on the routed netlist (run full9)
+
+Production test coverage
+------------------------
+
+Release 1.3 grades the production test as the tester runs it: the chain-integrity patterns, the scan patterns with their shift, and memory BIST through the TAP. Five findings of the review of that plan changed it before any grade ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - high
+     - The BIST credit rests on the macros' simulation models, which are not characterized. A pin whose verdict depends on what the model reads on a write cycle or after an unknown (``we_in`` stuck at 1, where the model returns the old word) could be credited on one model and missed by the macro.
+     - Every macro-pin fault is graded under a read-old-word and a write-through model and credited only where both detect it. An unknown readout counts as not detected. Every figure with the BIST credit is marked an estimate.
+     - the BIST grade and its cross-check on the RTL (record atpg_02)
+   * - Q2
+     - high
+     - Raising the generator's limits in a run of its own would have left two pattern sets, with the grades, replays and tester time made on one and the other handed over.
+     - ``make signoff`` builds the only set, with the limits pinned in the make include. Every grade, replay, check, STIL file and tester time is made on it, and each grade record names the checksums of the netlist and patterns it was made on, which the report compares with the build's.
+     - two pattern runs with byte-identical output (record atpg_02 and run full10)
+   * - Q3
+     - high
+     - A cross-check that cannot fail proves nothing. The check that no fault proved untestable is detected had never been seen to fail, and the forced-fault check's bad case had run on a random pattern set only.
+     - Each check has a bad input that it must refuse by name: the untestable check a status with one detected fault marked RE, the BIST cross-check a grade with two claims flipped, the serial cross-check a grade with two claims flipped, and the forced-fault check its spoiled claims on the release's own set.
+     - ``atpg-untestable-check-bad``, ``bist-grade-bad``, ``fault-check-serial-bad`` and ``fault-check-bad`` (record atpg_02)
+   * - Q4
+     - medium
+     - The simulator's batch and force options of the new grades, and the equivalence checker's lines that let a force on an RTL macro pin stand for the same pin in the gates, would have been spread over the grade scripts.
+     - The simulator's command lines live in the make includes of ``tools/``, and the equivalence lines that show the macro pins as compare points are a log excerpt there. The grade scripts name no tool.
+     - ``tools/README.rst`` and its file table
+   * - Q5
+     - medium
+     - Memory BIST needs the core to hand over the macros, which it does only with its queues empty. With ``in_valid`` high and both ready inputs low in the chip, done never rises, and a grade made under other port levels would credit faults that the chip's test cannot see.
+     - The test description and *tre_slice integration notes* state the port levels that the BIST step needs, and the grade applies exactly those. Its credit holds only under them.
+     - ``bist-conditions`` and the grade's fault-free run (record atpg_02)

@@ -206,9 +206,9 @@ In service ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held low
 Production test
 ---------------
 
-The slice is tested by full scan and by memory BIST through the TAP. Both are described for the tester in ``tre_slice_test.json``, which ``make views`` writes from the chains as the routed layout wires them, and the scan patterns are in ``tre_slice.stil``, which the test description names with its pattern count, checksum and tester time. The netlist simulations of scan shift, scan capture and BIST read their chains and TAP instructions from the test description, and the pattern replay reads the STIL file, so what is handed over is what they proved.
+The slice is tested by full scan and by memory BIST through the TAP. Both are described for the tester in ``tre_slice_test.json``, which ``make views`` writes from the chains as the routed layout wires them, and the scan patterns are in ``tre_slice.stil``, which the test description names with its pattern count, checksum and tester time. From release 1.3 the test description also gives the production test's steps with their tester times, its coverage with and without the BIST credit, what it leaves uncovered, and the port levels that the BIST step needs (``production_test`` and ``tap.bist.conditions``). The netlist simulations of scan shift, scan capture and BIST read their chains and TAP instructions from the test description, and the pattern replay reads the STIL file, so what is handed over is what they proved.
 
-A part is tested in this order, with the tester times of run full9 at the 100 MHz shift clock:
+A part is tested in this order, with the tester times of release 1.3's pattern set (record atpg_02) at the 100 MHz shift clock and a 50 MHz ``tck``:
 
 .. list-table::
    :header-rows: 1
@@ -225,17 +225,41 @@ A part is tested in this order, with the tester times of run full9 at the 100 MH
      - 15.6 us
      - every chain's shift path, the scan-enable tree, the lockup latch and the scan ports
    * - stuck-at scan patterns
-     - 6,335
-     - 4,910,399
-     - 49.1 ms
-     - the logic between the chains, graded on the routed netlist (below)
+     - 6,308
+     - 4,889,474
+     - 48.9 ms
+     - the logic between the chains, and over the tester's shift the scan-enable pins of the scan cells (below)
    * - memory BIST through the TAP
      - 1 run
-     - about 260 TCK
-     - about 5.2 us at a 50 MHz ``tck``
-     - all ten SRAM macros, March C- (see Memory BIST)
+     - 249 TCK
+     - 5.0 us
+     - all ten SRAM macros and their pins, March C- (see Memory BIST)
 
-The two scan steps are one STIL file and one tester run. The integrity patterns come first, each load overlaps the unload of the pattern before, and one last unload ends the set. The scan figures count 9 cycles of ``test_setup``, a 774-cycle load for each pattern, one capture cycle for each stuck-at pattern and the final unload. The BIST figure adds the TAP steps of the table under Memory BIST to the 3,408 core cycles of a run at 800 MHz, as the ``bist-tap`` run measured them, and the 256-cycle sweep after reset.
+The two scan steps are one STIL file and one tester run. The integrity patterns come first, each load overlaps the unload of the pattern before, and one last unload ends the set. The scan figures count 9 cycles of ``test_setup``, a 774-cycle load for each pattern, one capture cycle for each stuck-at pattern and the final unload. The BIST figure counts the whole TAP sequence of the table under Memory BIST, from the resets to the poll that reads done, 3,408 core cycles at 800 MHz after the start.
+
+Coverage
+~~~~~~~~
+
+The faults are single stuck-at faults on every pin of every logic cell and macro and on the ports of the routed netlist, 518,410 in all and 328,944 after collapsing. Test coverage leaves out only the faults that no test can detect under the test constants: unused, tied, blocked by a tie, and proved redundant. Faults that only the unknown functional inputs or the unstrobed outputs hide stay in the denominator. The figures come from record atpg_02, collapsed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - test
+     - test coverage
+     - fault coverage
+     - against the 98% bar
+   * - scan test: chain integrity and the scan patterns, with the faults that the tester's shift shows
+     - 97.09%
+     - 87.10%
+     - not met
+   * - production test: the scan test and memory BIST, an estimate
+     - 98.54%
+     - 88.40%
+     - met (judged here)
+
+The 98% production bar is judged on the production test. Its memory BIST credit is an estimate, because it rests on the macros' simulation models, which are not characterized. The BIST credit holds only under the port conditions of Memory BIST below.
 
 Scan
 ~~~~
@@ -334,9 +358,9 @@ Scan patterns
 
 The stuck-at patterns assume the slice in the chip, so only the west-edge test ports are tester pins: ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``scan_clk``, ``tck``, ``tms``, ``tdi`` and ``trst_n``. The chip holds ``rst_n`` high in test, and the tester holds ``trst_n`` high. The functional inputs are unknown and the functional outputs are not strobed, since the parser, the core and the buffer manager drive and read them. The macros take no part in capture, and their read data are unknown wherever a fault lets them past the bypass. Every unload bit that one of these unknowns can reach is masked (X in the STIL), and the rest are strobed.
 
-The STIL file holds the signals and their groups, the shift and capture timing (one 10 ns cycle, inputs set at 0 ns, outputs strobed at 4 ns, the clocks pulsed between 5 and 9 ns), the 16 chains in shift order with each cell's inversion, the ``test_setup``, ``load_unload`` and ``capture`` procedures, and the patterns with their loads, the ``tms`` and ``tdi`` values of each capture, and the expected unloads with their masks. In run full9 the set has 6,337 patterns (2 chain-integrity, 2,167 random and 4,168 deterministic) and masks 1,067,021 of 78,166,895 unload bits.
+The STIL file holds the signals and their groups, the shift and capture timing (one 10 ns cycle, inputs set at 0 ns, outputs strobed at 4 ns, the clocks pulsed between 5 and 9 ns), the 16 chains in shift order with each cell's inversion, the ``test_setup``, ``load_unload`` and ``capture`` procedures, and the patterns with their loads, the ``tms`` and ``tdi`` values of each capture, and the expected unloads with their masks. In release 1.3 the set has 6,310 patterns (2 chain-integrity, 2,193 random and 4,115 deterministic) and masks 1,061,325 of 77,833,850 unload bits.
 
-The faults are single stuck-at faults on every pin of every logic cell and on the ports, 518,410 in all and 328,944 after collapsing. The set reaches 96.61% test coverage and 86.72% fault coverage (collapsed), against the usual production bar of 98% test coverage. Test coverage leaves out only the faults that no pattern can detect under the test constants: unused, tied, blocked by a tie, and proved redundant. Faults that only the macros, the unknown functional inputs or the unstrobed outputs hide stay in the denominator. The class table, the figures by unit and the groups of faults that stay undetected are in the run record atpg_01.
+A scan cell whose scan-enable pin is stuck at 0 takes its functional data during the shift, which the integrity patterns leave unknown. Over the ATPG patterns the chain state is known, so the tester's shift detects most of these faults, and the serial grade of the patterns in the tester's order credits them (record atpg_02).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -372,7 +396,30 @@ A run is started and read through the TAP with the instructions of *tre_slice in
      - pass when the status reads 0000000000000011, done and pass set and every fail bit clear
      -
 
-In the ``bist-tap`` run on the full6 netlist, done read 1 at 3,992 core cycles from the start of the simulation, 3,408 core cycles (4.3 us, about 213 TCK cycles) after the Update-DR that started the run. The exit criterion allows 50,000. A run covers all ten macros, and starting one in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
+In the ``bist-tap`` run on the full6 netlist, done read 1 at 3,992 core cycles from the start of the simulation, 3,408 core cycles (4.3 us) after the Update-DR that started the run, and the whole sequence takes 249 TCK cycles. The exit criterion of the production test allows 1,000 core cycles more, 4,408 after the start, and a run that has not read done by then fails. A run covers all ten macros, and starting one in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
+
+The BIST step needs these levels at the slice's ports, from the core reset until done reads 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - level
+   * - ``rst_n``
+     - a core reset from the chip before the run: low for at least four ``tck`` cycles with ``clk`` running, then high
+   * - ``in_valid``
+     - low
+   * - ``out_ready``, ``free_ready``
+     - high
+   * - ``test_mode``, ``scan_en``, ``scan_clk``
+     - low
+   * - ``clk``
+     - running at 800 MHz
+
+The core hands the macros to the BIST only once its pipeline and its output queues are empty. Either condition on the data ports alone would do, but with ``in_valid`` high and both ready inputs low the queues never empty and done never rises (``make bist-conditions``). The grade of the macro pins applies exactly the levels above, and its credit holds only under them.
+
+The BIST grade forces every stuck-at fault of the macro pins (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out`` of each macro) in a simulation of this sequence on the routed netlist, under two models of the macro's read data on a write cycle: the old word, as the kit's model gives it, and the written word. A fault counts as detected only where both models read ``pass`` clear or a fail bit set. 4,256 of the 4,316 macro-pin faults are detected. The 60 left are ``clk`` stuck at 0 or 1 and ``ce_in`` and ``we_in`` stuck at 0 on every macro, whose readout stays unknown because the array starts unknown, ``ce_in`` stuck at 1, which March C- does not see, and ``we_in`` stuck at 1, which only the write-through model shows.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -380,6 +427,6 @@ What is not covered
 The production test does not cover the following:
 
 - transition faults and timing at speed. Capture is one pulse of the 10 ns shift clock, so a slow path between two chains' cells goes unseen.
-- the insides of the SRAM macros beyond what memory BIST reaches. The scan patterns bypass the macros, so their read data and the macro side of the bypass are graded only as far as the observe flops see their pins.
-- the slice's functional boundary. The logic that only the functional inputs drive or only the functional outputs show (2,295 collapsed faults in run full9) can be reached only by a chip-level test, or by wrapper cells on those ports.
+- the insides of the SRAM macros beyond what March C- with a solid background reaches, and the 60 macro-pin faults above. The BIST credit of the macro pins is an estimate on the macros' simulation models.
+- the slice's functional boundary. The logic that only the functional inputs drive or only the functional outputs show (2,298 collapsed faults in release 1.3) can be reached only by a chip-level test, or by wrapper cells on those ports.
 - a reset in capture. The resets are held high in test, so the stretch from ``rst_n`` to the reset registers, the gates on ``in_ready``, ``out_valid`` and ``free_valid``, the TAP's logic behind ``trst_n`` and the four reset-synchronizer flops outside the chains stay untested (221 of their 314 faults, 149 of those tied or blocked by the held resets). The core's reset logic lies behind the reset registers, which are scan cells, so the scan patterns grade it (35,148 of its 35,366 faults detected, 99.98% test coverage).
