@@ -45,3 +45,4 @@ atpg_02,2026-12-21,82e5ccd,stuck-at patterns and production test grades,,,,,,,,r
 full10,2026-12-21,82e5ccd,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signoff of release 1.3 from a clean checkout with build/ empty: both DEFs identical to full9's; SIGNOFF PASS with 31 checks passed; own checks of the ECO pass; pattern set byte for byte atpg_02's; both grade records accepted; STIL read back; untestable check passes; replay of 6310 patterns by parallel load and 18 serially with 0 mismatches and 0 unknown; 120 min
 ci8,2026-12-21,82e5ccd,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME beside run full10: make test passes in 20 min; the new tester-order self-tests pass and their wrong-answer case fails; a first try that also cleared the environment failed for want of FLOW_HOME (the cell models came out empty and the circuit tests failed)
 rel5,2026-12-21,82e5ccd,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full10: SIGNOFF PASS with 31 checks passed; nothing open; 32 min
+ci10,2026-12-21,5c44b19,CI dry run,,,,,,,,.ci/run on a clean clone of the release-1.3 commit with an empty HOME on an idle machine: make test passes in 6 min; the generator's, SAT, circuit and STIL self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
