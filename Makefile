@@ -14,6 +14,7 @@ include scripts/hold.mk
 include tb/tb.mk
 include eco/eco.mk
 include tools/eco.mk
+include layout/layout.mk
 include tools/netlist_bench.mk
 include scripts/worst_paths.mk
 

@@ -1,0 +1,1 @@
+# Placeholder: multiplexer scan of registers with asynchronous set or reset

@@ -1,0 +1,4 @@
+# Scan flops in place of the synthesized ones, then scan multiplexers for
+# the registers that no scan flop of the kit can replace
+source [file join $::env(LAYOUT_SCRIPTS) scan_swap.tcl]
+source [file join [file dirname [info script]] scan_mux.tcl]
