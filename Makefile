@@ -15,6 +15,8 @@ include tb/tb.mk
 include eco/eco.mk
 include tools/eco.mk
 include layout/layout.mk
+include layout/release.mk
+include tools/v2.mk
 include tools/netlist_bench.mk
 include scripts/worst_paths.mk
 

@@ -12,8 +12,29 @@ export PRE_CTS_TCL           = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 # Clock tree
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_finish.tcl
 
+# Delay cells for hold repair alone, in every stage: the tree's and global
+# routing's repairs take them through hold_cells.tcl, the routed repair in a
+# pass of its own
+export HOLD_CELLS           = HB*xp67_ASAP7_75t_*
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/hold_cells.tcl
+
 # Routed repair margin
 # The flow's extraction read hold up to 9.2 ps better than sign-off's at one
 # end of release 1.1's layout, and 5.2 ps on an earlier one (runs hold_02 and
 # eco_01), so the routed repair pads hold to 12 ps.
 export ROUTED_HOLD_MARGIN = 12
+
+# Macro clocks: how far up the tree a macro's clock may move, the setup
+# slack that both of its sides keep, and the hold at its inputs that ends
+# the move, in ps
+export MACRO_CLOCK_LEVELS = 3
+export MACRO_SETUP_FLOOR  = 90
+export MACRO_HOLD_AIM     = 15
+
+# Chains are regrouped by whole clock leaves; a leaf that a chain passed
+# twice, more than this many cells apart, is grouped once for each pass
+export SCAN_REGROUP_GAP = 48
+# The next leaf group is chosen from this many ahead, and a capture leaf
+# clocked up to this many ps after the launch leaf needs no hold cell
+export SCAN_REGROUP_LOOKAHEAD = 6
+export SCAN_REGROUP_SKEW      = 10

@@ -60,6 +60,7 @@ proc iterm_center { iterm } {
 # and the wire to it slowed the leaf's registers past the slew limit.
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set macro_count 0
+set ::macro_buffers {}
 set mux [$block findInst u_clock_mux.u_select]
 if { $mux eq "NULL" } {
   utl::error FLW 61 "No test clock mux u_clock_mux.u_select"
@@ -109,6 +110,7 @@ foreach entry $::macro_clock_pins {
   $iterm connect $net
   $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
+  lappend ::macro_buffers [list $name $buffer [$leaf_buffer findITerm A]]
   incr macro_count
   puts [format "%s: clock beside %s, %.1f um away" $name [$best getName] $best_distance]
 }
@@ -130,9 +132,12 @@ source $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
 report_clock_skew
 report_clock_latency
 
+source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

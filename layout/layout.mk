@@ -11,9 +11,9 @@ V2_REPORTS  = $(V2_WORK)/reports/asap7/tre_slice/base
 V2_CONFIG  := $(FLOW_ROOT)/layout/config.mk
 V2_NETLIST := $(ECO_SYNTH)
 
-# HB delay cells serve hold repair in every stage (see config.mk); the
-# other cells of the platform's barred list stay barred.
-V2_DONT_USE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Release 1.0's barred list; the hold repairs lift it for the HB delay
+# cells alone (config.mk)
+V2_DONT_USE = $(FLOW_DONT_USE)
 
 V2_MAKE = $(FLOW_PINNED) $(MAKE) --no-print-directory -C $(V2_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(V2_CONFIG) WORK_HOME=$(V2_WORK) LAYOUT_SCRIPTS=$(abspath $(V2_SRC))/flow \
@@ -31,7 +31,8 @@ $(V2_SRC)/scripts.txt: $(wildcard $(V2_PATCH)) $(wildcard flow/* scripts/*)
 	$(if $(wildcard $(V2_PATCH)),cd $(V2_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(V2_PATCH))
 	find $(V2_SRC)/flow $(V2_SRC)/scripts -type f | sort > $@
 
-V2_SCRIPTS = $(V2_SRC)/scripts.txt $(V2_CONFIG) $(wildcard layout/*.tcl)
+V2_LATE_SCRIPTS = $(addprefix layout/,cts_finish.tcl macro_clocks.tcl scan_regroup.tcl hold_cells.tcl)
+V2_SCRIPTS = $(V2_SRC)/scripts.txt $(V2_CONFIG) $(filter-out $(V2_LATE_SCRIPTS),$(wildcard layout/*.tcl))
 
 # Stages, each from the database of the one before
 $(V2_RESULTS)/1_2_yosys.v: $(V2_NETLIST) $(FLOW_SDC)
@@ -49,7 +50,7 @@ $(V2_RESULTS)/3_place.odb: $(V2_WORK)/outline.mk $(V2_SCRIPTS)
 	$(V2_MAKE) synth
 	$(V2_MAKE) do-floorplan do-place
 
-$(V2_RESULTS)/4_cts.odb: $(V2_RESULTS)/3_place.odb
+$(V2_RESULTS)/4_cts.odb: $(V2_RESULTS)/3_place.odb $(V2_LATE_SCRIPTS)
 	$(V2_MAKE) do-cts
 
 $(V2_RESULTS)/5_1_grt.odb: $(V2_RESULTS)/4_cts.odb
@@ -57,10 +58,10 @@ $(V2_RESULTS)/5_1_grt.odb: $(V2_RESULTS)/4_cts.odb
 
 # The detailed routes are kept apart from the routed repair's result, so
 # that each stage's cells can be counted
-$(V2_RESULTS)/5_route.odb: $(V2_RESULTS)/5_1_grt.odb $(PNR_ROUTE_REPAIR)
+$(V2_RESULTS)/5_route.odb: $(V2_RESULTS)/5_1_grt.odb $(V2_ROUTE_REPAIR)
 	$(V2_MAKE) do-5_2_route
 	cp $(V2_RESULTS)/5_2_route.odb $(V2_RESULTS)/5_2_route_detail.odb
-	$(V2_MAKE) run RUN_SCRIPT=$(PNR_ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_route_repair
+	$(V2_MAKE) run RUN_SCRIPT=$(V2_ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_2_route_repair
 	grep -q '^Routed repair written' $(V2_LOGS)/5_2_route_repair.log
 	$(V2_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 

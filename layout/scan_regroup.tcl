@@ -1,17 +1,26 @@
 # Scan chains regrouped by clock leaf, once the tree is built
 #
 # The chains were stitched by placement, before the tree existed, so most
-# hops join cells of two different leaves and see their skew. Each stretch of
-# a chain is reordered so that the cells of one leaf follow each other, which
-# leaves the hold of those hops to the cells alone. Stretches are short, so
-# the chain keeps its course along the strip and its hops stay short.
+# hops join cells of two different leaves and see their skew. Release 1.0
+# regrouped stretches of 32 cells, and every stretch that ended inside a
+# leaf left a leaf change behind it. Here each leaf's cells on a chain
+# follow each other whole, so a chain changes leaf once per leaf it visits.
 
 source [file join $::env(LAYOUT_SCRIPTS) scan_trace.tcl]
 
 set block [ord::get_db_block]
 set chain_count 16
-set stretch $::env(SCAN_REGROUP_STRETCH)
 set hop_limit $::env(SCAN_HOP_LIMIT)
+# Hooks are sourced inside a procedure, so the procedures here share these
+# in the global namespace. A group further down the old order costs 5 um,
+# and each ps that a hop's capture leaf is clocked past the allowance 2 um.
+set ::regroup_hop_limit $hop_limit
+set ::regroup_lookahead $::env(SCAN_REGROUP_LOOKAHEAD)
+set ::regroup_skew_allowance $::env(SCAN_REGROUP_SKEW)
+set ::regroup_order_weight 5.0
+set ::regroup_skew_weight 2.0
+set ::regroup_latencies [dict create]
+estimate_parasitics -placement
 
 proc leaf_of { name } {
   return [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
@@ -39,19 +48,123 @@ proc longest_hop { cells } {
   return $longest
 }
 
-# One stretch in leaf groups: the leaf of the cell before the stretch goes
-# first, the others in the order of their first cell
-proc regroup { cells before } {
-  set groups [dict create]
-  if { $before ne "" } {
-    dict set groups [leaf_of [lindex $before 0]] {}
-  }
-  foreach cell $cells {
-    dict lappend groups [leaf_of [lindex $cell 0]] $cell
-  }
+# Cells of a chain in leaf groups, each leaf whole. Groups follow each
+# other in the order of their mean place along the old chain, and each group
+# is walked from the cell nearest to the one before.
+proc walk_group { cells x y } {
   set ordered {}
-  dict for {leaf members} $groups {
-    lappend ordered {*}$members
+  while { [llength $cells] > 0 } {
+    set best 0
+    set best_distance 1e30
+    set i 0
+    foreach cell $cells {
+      set distance [expr { abs([lindex $cell 2] - $x) + abs([lindex $cell 3] - $y) }]
+      if { $distance < $best_distance } {
+        set best $i
+        set best_distance $distance
+      }
+      incr i
+    }
+    set cell [lindex $cells $best]
+    lappend ordered $cell
+    set cells [lreplace $cells $best $best]
+    set x [lindex $cell 2]
+    set y [lindex $cell 3]
+  }
+  return $ordered
+}
+
+# Clock arrival of a leaf's registers, in ps, from its first register
+proc leaf_latency { leaf } {
+  if { ![dict exists $::regroup_latencies $leaf] } {
+    set arrival ""
+    foreach iterm [$leaf getITerms] {
+      if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+        set arrival [get_property [get_pins [plain_name [[$iterm getInst] getName]]/CLK] arrival_max_rise]
+        break
+      }
+    }
+    if { $arrival eq "" } {
+      utl::error FLW 73 "Leaf [$leaf getName] clocks no register"
+    }
+    dict set ::regroup_latencies $leaf $arrival
+  }
+  return [dict get $::regroup_latencies $leaf]
+}
+
+proc nearest_hop { cells x y } {
+  set nearest 1e30
+  foreach cell $cells {
+    set nearest [expr { min($nearest, abs([lindex $cell 2] - $x) + abs([lindex $cell 3] - $y)) }]
+  }
+  return $nearest
+}
+
+proc regroup_chain { cells before gap } {
+  set places [dict create]
+  set i 0
+  foreach cell $cells {
+    dict lappend places [leaf_of [lindex $cell 0]] $i
+    incr i
+  }
+
+  # A leaf that the old chain passed twice, far apart, makes one group a visit
+  set groups [dict create]
+  set order {}
+  dict for {leaf indices} $places {
+    set visits [list [list [lindex $indices 0]]]
+    foreach index [lrange $indices 1 end] {
+      if { $index - [lindex $visits end end] > $gap } {
+        lappend visits [list $index]
+      } else {
+        lset visits end [concat [lindex $visits end] $index]
+      }
+    }
+    foreach visit $visits {
+      set key [list $leaf [lindex $visit 0]]
+      dict set groups $key [lmap index $visit { lindex $cells $index }]
+      lappend order [list [expr { [tcl::mathop::+ {*}$visit] / double([llength $visit]) }] $key]
+    }
+  }
+  if { $before ne "" } {
+    set x [lindex $before 2]
+    set y [lindex $before 3]
+  } else {
+    set x [lindex $cells 0 2]
+    set y [lindex $cells 0 3]
+  }
+  # Groups in the order of the old chain, each next one taken from the few
+  # ahead, so that a chain leaves a leaf for one clocked no later where it
+  # can, within the hop limit
+  set pending [lmap entry [lsort -real -index 0 $order] { lindex $entry 1 }]
+  set ordered {}
+  set latency [expr { $before ne "" ? [leaf_latency [leaf_of [lindex $before 0]]] : "" }]
+  while { [llength $pending] > 0 } {
+    set best 0
+    set best_cost 1e30
+    for { set i 0 } { $i < min($::regroup_lookahead, [llength $pending]) } { incr i } {
+      set key [lindex $pending $i]
+      set hop [nearest_hop [dict get $groups $key] $x $y]
+      set cost [expr { $hop + $i * $::regroup_order_weight }]
+      if { $hop > $::regroup_hop_limit } {
+        set cost [expr { $cost + 1e6 }]
+      }
+      set late [expr { $latency eq "" ? 0.0 : [leaf_latency [lindex $key 0]] - $latency - $::regroup_skew_allowance }]
+      if { $late > 0 } {
+        set cost [expr { $cost + $late * $::regroup_skew_weight }]
+      }
+      if { $cost < $best_cost } {
+        set best $i
+        set best_cost $cost
+      }
+    }
+    set key [lindex $pending $best]
+    set pending [lreplace $pending $best $best]
+    set walked [walk_group [dict get $groups $key] $x $y]
+    lappend ordered {*}$walked
+    set x [lindex $walked end 2]
+    set y [lindex $walked end 3]
+    set latency [leaf_latency [lindex $key 0]]
   }
   return $ordered
 }
@@ -77,49 +190,36 @@ foreach chain $traced {
   set head [lrange $cells 0 $first-1]
   set body [lrange $cells $first $last-1]
   set tail [lrange $cells $last end]
-
-  set reordered {}
-  for { set i 0 } { $i < [llength $body] } { incr i $stretch } {
-    set piece [lrange $body $i [expr { $i + $stretch - 1 }]]
-    set before [expr { [llength $reordered] ? [lindex $reordered end] : [lindex $head end] }]
-    set after [lindex $body [expr { $i + $stretch }]]
-    if { $after eq "" } {
-      set after [lindex $tail 0]
-    }
-    set candidate [regroup $piece $before]
-
-    # A stretch keeps its order where regrouping would lengthen a hop past
-    # the limit
-    set around_old [concat [list $before] $piece [list $after]]
-    set around_new [concat [list $before] $candidate [list $after]]
-    if { $before eq "" } {
-      set around_old [concat $piece [list $after]]
-      set around_new [concat $candidate [list $after]]
-    }
-    if { [longest_hop $around_new] > max($hop_limit, [longest_hop $around_old]) } {
-      set candidate $piece
-      incr kept
-    }
-    lappend reordered {*}$candidate
-  }
-  set new_cells [concat $head $reordered $tail]
-  incr changes_before [leaf_changes [concat $body $tail]]
-  incr changes_after [leaf_changes [concat $reordered $tail]]
-
-  # Rewire the moved stretch: the first core cell takes what fed the old
-  # first core cell, each other cell the output of the cell now before it
   if { [llength $body] == 0 } {
     continue
   }
-  set feed [[[$block findInst [lindex $body 0 0]] findITerm SI] getNet]
+
+  # A chain keeps its old order where its leaf groups would need a hop past
+  # the limit
+  set before [lindex $head end]
+  set reordered [regroup_chain $body $before $::env(SCAN_REGROUP_GAP)]
+  set around_old [concat [lrange $head end end] $body $tail]
+  set around_new [concat [lrange $head end end] $reordered $tail]
+  if { [longest_hop $around_new] > max($hop_limit, [longest_hop $around_old]) } {
+    puts [format "Scan regroup: chain %d kept, its leaf groups would need a hop of %.1f um" \
+      [dict get $chain index] [longest_hop $around_new]]
+    set reordered $body
+    incr kept
+  }
+  incr changes_before [leaf_changes [concat $body $tail]]
+  incr changes_after [leaf_changes [concat $reordered $tail]]
+
+  # Rewire the body: the first core cell takes what fed the old first core
+  # cell, each other cell the output of the cell now before it
+  set feed [[scan_input_iterm [$block findInst [lindex $body 0 0]]] getNet]
   set sequence [concat $reordered $tail]
   foreach cell $sequence {
-    [[$block findInst [lindex $cell 0]] findITerm SI] disconnect
+    [scan_input_iterm [$block findInst [lindex $cell 0]]] disconnect
   }
   set net $feed
   foreach cell $sequence {
     set inst [$block findInst [lindex $cell 0]]
-    [$inst findITerm SI] connect $net
+    [scan_input_iterm $inst] connect $net
     set net [[$inst findITerm QN] getNet]
   }
 }
@@ -170,6 +270,6 @@ foreach chain [scan_trace_chains $chain_count] {
   set longest [expr { max($longest, $length) }]
   set longest_hop [expr { max($longest_hop, $hop) }]
 }
-puts [format "Scan regroup: leaf changes %d before, %d after; %d stretches kept; %d dead buffers removed" \
+puts [format "Scan regroup: leaf changes %d before, %d after; %d chains kept; %d dead buffers removed" \
   $changes_before $changes_after $kept $removed]
 puts [format "Scan regroup: chains of %d to %d cells, longest hop %.1f um" $shortest $longest $longest_hop]

@@ -1,0 +1,44 @@
+# Release 2.0: views, sign-off and our own checks of the new layout
+# Included by the top Makefile after layout/layout.mk.
+
+V2_NETLIST_ROUTED  = $(V2_RESULTS)/6_final.v
+V2_ROUTED_FIGURES  = $(V2_WORK)/route_figures.txt
+V2_CHAINS          = $(V2_WORK)/scan_chains_routed.json
+V2_IMAGE           = $(V2_WORK)/tre_slice_routed.png
+V2_VIEW_DIR       := $(FLOW_ROOT)/build/v2/views
+V2_CHAIN_DESCRIPTION = $(FLOW_ROOT)/build/v2/test/tre_slice_test.json
+V2_TEST_DESCRIPTION  = $(V2_VIEW_DIR)/tre_slice_test.json
+V2_SIGNOFF     = signoff/tre_slice_v2.toml
+V2_SIGNOFF_OUT = build/signoff/tre_slice-v2
+
+# Figures and chains of the routed layout
+$(V2_ROUTED_FIGURES) $(V2_CHAINS): $(V2_FINAL_DEF) $(V2_SRC)/scripts.txt
+	$(V2_MAKE) run RUN_SCRIPT=$(abspath $(V2_SRC))/flow/routed.tcl RUN_LOG_NAME_STEM=6_9_routed \
+	  ROUTED_FIGURES=$(V2_ROUTED_FIGURES) ROUTED_CHAINS=$(V2_CHAINS) \
+	  ROUTED_GRT_LOG=$(V2_LOGS)/5_1_grt.log ROUTED_DRC_REPORT=$(V2_REPORTS)/5_route_drc.rpt
+	@cat $(V2_ROUTED_FIGURES)
+
+$(V2_CHAIN_DESCRIPTION): $(V2_CHAINS) scripts/test_description.py
+	@mkdir -p $(dir $@)
+	python3 scripts/test_description.py $< $@
+
+$(V2_IMAGE): $(V2_FINAL_DEF) flow/image.tcl flow/image_scale.py
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(V2_FINAL_DEF) IMAGE_PNG=$(@:.png=_full.png) IMAGE_RESOLUTION=0.25 \
+	  IMAGE_LEFS='$(FLOW_LEFS)' $(FLOW_PINNED) openroad -exit -no_init -no_splash $(FLOW_ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(@:.png=_full.png) -rd target=$@ -rd width=1000 \
+	  -r $(FLOW_ROOT)/flow/image_scale.py
+
+v2-final: $(V2_FINAL_GDS) $(V2_ROUTED_FIGURES) $(V2_CHAIN_DESCRIPTION) $(V2_IMAGE)
+
+# Hand-off views, by release 1.0's rules
+V2_VIEW_VARS  = VIEW_DIR=$(V2_VIEW_DIR) VIEW_DEF=$(V2_FINAL_DEF) VIEW_GDS=$(V2_FINAL_GDS)
+V2_VIEW_FILES = $(patsubst $(VIEW_DIR)/%,$(V2_VIEW_DIR)/%,$(filter-out %_test.json,$(VIEW_FILES)))
+
+v2-views: $(V2_FINAL_GDS) $(V2_CHAIN_DESCRIPTION)
+	$(MAKE) --no-print-directory $(V2_VIEW_VARS) $(V2_VIEW_FILES)
+	@ls $(V2_VIEW_DIR)
+
+v2-views-check: v2-views
+	$(MAKE) --no-print-directory $(V2_VIEW_VARS) views-check
+
+.PHONY: v2-final v2-views v2-views-check
