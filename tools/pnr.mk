@@ -9,8 +9,10 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) \
 # One-off scripts on a saved layout, read as DEF
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init
 
-# Repair on the detailed routes with the router's own extraction loop
+# Repair on the detailed routes with the router's own extraction loop;
+# release 2.0's takes the flow's barred cells
 PNR_ROUTE_REPAIR = $(FLOW_ROOT)/tools/route_eco.tcl
+V2_ROUTE_REPAIR = $(FLOW_ROOT)/tools/route_repair.tcl
 
 # The router's messages that the project's scripts read
 PNR_MESSAGES = $(FLOW_ROOT)/tools/messages.tcl
