@@ -79,3 +79,46 @@ v2-grt: $(V2_RESULTS)/5_1_grt.odb
 v2-route: $(V2_FINAL_GDS)
 
 .PHONY: v2-place v2-cts v2-grt v2-route
+
+# Placed DEF and its chains
+V2_PLACED = $(V2_WORK)/tre_slice_placed.def
+
+$(V2_PLACED): $(V2_RESULTS)/3_place.odb $(V2_SRC)/scripts.txt
+	rm -f $@
+	$(V2_MAKE) run RUN_SCRIPT=$(abspath $(V2_SRC))/flow/placed.tcl RUN_LOG_NAME_STEM=3_9_placed \
+	  PLACED_ODB=$< PLACED_DEF=$@ PLACED_FIGURES=$(V2_WORK)/place_dp_figures.txt \
+	  PLACED_CHAINS=$(V2_WORK)/scan_chains.json PLACED_LOG=$(V2_LOGS)/3_3_place_gp.log
+	test -s $@
+
+# Floorplan and scan targets, by the patched check, on the placed DEF or
+# on another one named (V2_CHECK_DEF=$(V2_FINAL_DEF) for the routed layout)
+V2_CHECK_DEF ?= $(V2_PLACED)
+
+v2-floorplan-check: $(V2_CHECK_DEF) $(V2_SRC)/scripts.txt
+	CHECK_DEF=$(V2_CHECK_DEF) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk CHECK_LEFS='$(FLOW_LEFS)' \
+	  $(FLOW_PINNED) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  $(V2_SRC)/scripts/check_floorplan.tcl
+
+# Chains of the routed layout and their test description
+V2_CHAINS = $(V2_WORK)/scan_chains_routed.json
+V2_CHAIN_DESCRIPTION = $(FLOW_ROOT)/build/v2/test/tre_slice_test.json
+V2_ROUTED_NETLIST = $(V2_RESULTS)/6_final.v
+
+$(V2_CHAINS): $(V2_FINAL_DEF) $(V2_SRC)/scripts.txt eco/scan_chains.tcl
+	rm -f $@
+	$(V2_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/scan_chains.tcl RUN_LOG_NAME_STEM=6_9_chains \
+	  ECO_SCAN_TRACE=$(abspath $(V2_SRC))/flow/scan_trace.tcl ECO_CHAINS=$@
+	grep '^chain' $(V2_LOGS)/6_9_chains.log
+	test -s $@
+
+$(V2_CHAIN_DESCRIPTION): $(V2_CHAINS) scripts/test_description.py
+	@mkdir -p $(dir $@)
+	python3 scripts/test_description.py $< $@
+
+v2-chains: $(V2_CHAIN_DESCRIPTION)
+
+v2-scan-shift: $(V2_CHAIN_DESCRIPTION)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(V2_ROUTED_NETLIST) \
+	  TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) SCAN_SHIFT_DIR=$(V2_DIR)/scan_shift
+
+.PHONY: v2-floorplan-check v2-chains v2-scan-shift
