@@ -113,7 +113,7 @@ own-checks: flow-final
 	$(MAKE) --no-print-directory flow-check || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views"; \
 	$(MAKE) --no-print-directory hold-report || failed="$$failed hold-report"; \
-	$(MAKE) --no-print-directory hold-parasitics || failed="$$failed hold-parasitics"; \
+	$(MAKE) --no-print-directory hold-parasitics-released || failed="$$failed hold-parasitics"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 

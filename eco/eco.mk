@@ -51,7 +51,7 @@ ECO_FIGURES    = $(ECO_WORK)/eco_figures.txt
 ECO_IMAGE      = $(ECO_WORK)/tre_slice_eco.png
 # Hold margin of the ECO's routed repair, above the worst excess of the
 # flow's extraction over sign-off's on the release-1.0 layout (9.17 ps at
-# one end, make hold-parasitics, run eco_01)
+# one end, make hold-parasitics-released, run eco_01)
 ECO_HOLD_MARGIN   ?= 10
 ECO_REPAIR_ROUNDS ?= 3
 
@@ -147,7 +147,7 @@ eco-own-checks: eco-views
 	$(MAKE) --no-print-directory eco-views-check || failed="$$failed views"; \
 	$(MAKE) --no-print-directory hold-report HOLD_ODB=$(ECO_RESULTS)/6_final.odb \
 		HOLD_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef HOLD_OUT=$(ECO_DIR)/hold || failed="$$failed hold-report"; \
-	$(MAKE) --no-print-directory hold-parasitics PAR_ODB=$(ECO_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory hold-parasitics-released PAR_ODB=$(ECO_RESULTS)/6_final.odb \
 		PAR_FLOW_SPEF=$(ECO_RESULTS)/6_final.spef PAR_SIGNOFF_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef \
 		PAR_OUT=$(ECO_DIR)/hold_parasitics/shift || failed="$$failed hold-parasitics"; \
 	$(MAKE) --no-print-directory eco-equiv || failed="$$failed equivalence"; \
