@@ -65,8 +65,8 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - a SPEF path that does not exist, a mode table without its end line, a table line with a field cut off, and a table whose first row names another buffer
    * - wire models against sign-off's extraction
      - ``hold-parasitics``
-     - the hold slack of every end within 40 ps under the placement estimate, the global-route estimate and the flow's extraction, each against sign-off's FF extraction, with the mean, 99th and 99.9th percentile and worst excess printed
-     - a sign-off SPEF that does not exist
+     - in ``func``, ``bist``, ``shift`` and ``capture``, each timed at FF in a session of its own, every end within 40 ps of hold under sign-off's FF extraction is timed also under the placement estimate, the global-route estimate and the flow's extraction, and the mean, 99th and 99.9th percentile and worst excess of each are printed by mode. The worst excess of the flow's extraction over sign-off's, over every mode and end, must not exceed the hold margin of the layout's routed repair, read from the command line that the repair echoes into its log (the smallest where the layout went through several repairs). A log without that line fails
+     - release 1.1's layout, whose worst excess is above release 1.0's margin of 6 ps (``hold-parasitics-1.1-fails``, run hold_margin_01), and the same layout with repair logs written before the repair echoed its command line
    * - pattern generator and fault simulator
      - ``atpg-test``
      - on small scan circuits, the model, fault list, serial and capture grades, unloads and the generator's tests and classes equal brute-force answers or the committed ones, and every test cube the generator writes detects its fault in our simulator
@@ -117,7 +117,7 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - prints the five worst setup paths at SS in ``func`` and ``bist`` and the five worst hold paths at FF in every mode of a whole sign-off run, for its run record. It judges no slack, and fails on a missing folder or report and on any line that it cannot place
      - a run folder that does not exist, and a ``func`` SS setup report cut inside its sixth path
 
-Release 1.1 runs the same checks on the ECO's layout (``make eco-own-checks``): the ``tap_reset`` run on the routed netlist, the reset check, BIST through the TAP, scan shift and capture from the ECO's own test description, the IR check, the SLVT share, the floorplan and scan check on the routed DEF, the view checks, the hold reports, the equivalence of the routed netlist with the patched RTL and the worst paths of the ECO's sign-off run. The chains of the ECO's layout are traced by a patched copy of the tracer that knows the scan multiplexers of the new flops. It was seen to fail on the first ECO layout, where a hold buffer stood between a multiplexer and its flop (chain 0 not traced), and the floorplan check of the ECO failed once with the eleven new flops counted as registers off the chains, before its patched copy learned their multiplexers (run eco_01).
+Release 1.1 runs the same checks on the ECO's layout (``make eco-own-checks``): the ``tap_reset`` run on the routed netlist, the reset check, BIST through the TAP, scan shift and capture from the ECO's own test description, the IR check, the SLVT share, the floorplan and scan check on the routed DEF, the view checks, the hold reports, the equivalence of the routed netlist with the patched RTL and the worst paths of the ECO's sign-off run. The own checks of releases 1.0 to 1.3 compare the wire models as those releases did, in ``shift`` alone and without a verdict on the margin (``make hold-parasitics-released``). The chains of the ECO's layout are traced by a patched copy of the tracer that knows the scan multiplexers of the new flops. It was seen to fail on the first ECO layout, where a hold buffer stood between a multiplexer and its flop (chain 0 not traced), and the floorplan check of the ECO failed once with the eleven new flops counted as registers off the chains, before its patched copy learned their multiplexers (run eco_01).
 
 The netlist runs read the chains and the TAP instructions from the test description (``tre_slice_test.json``), through includes that ``scripts/test_description_svh.py`` writes for each testbench, so they prove the file that is handed over. The bad inputs of the last three rows are made from the routed netlist and the test description as follows, each then run with the target's ``SCAN_NETLIST``, ``TEST_DESCRIPTION`` or ``BIST_TAP_MODELS`` pointing at the copy.
 

@@ -46,3 +46,4 @@ full10,2026-12-21,82e5ccd,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signof
 ci8,2026-12-21,82e5ccd,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME beside run full10: make test passes in 20 min; the new tester-order self-tests pass and their wrong-answer case fails; a first try that also cleared the environment failed for want of FLOW_HOME (the cell models came out empty and the circuit tests failed)
 rel5,2026-12-21,82e5ccd,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full10: SIGNOFF PASS with 31 checks passed; nothing open; 32 min
 ci10,2026-12-21,5c44b19,CI dry run,,,,,,,,.ci/run on a clean clone of the release-1.3 commit with an empty HOME on an idle machine: make test passes in 6 min; the generator's, SAT, circuit and STIL self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
+hold_margin_01,2026-12-21,7090789,hold margin check,,,0.008,,,,,make hold-parasitics-1.1-fails on release 1.1's layout rebuilt on this branch (DEFs identical to full9) with the working build's ECO sign-off FF SPEF: func bist shift capture timed at FF one session each; worst excess of the flow's extraction over sign-off's 9.17 ps at u_ingress.g_slot[2].word[4] D in shift and capture (8.83 in func and bist) against the routed repair margin of 6 ps read from its log; HOLD PARASITICS FAIL as expected; sign-off's worst hold 7.96 ps on the same SPEF; 66 s
