@@ -11,8 +11,8 @@ every mode and every end within 40 ps of hold under sign-off, is larger than
 the hold margin of the layout's routed repair.
 
 The margin is read from the layout's own record. The repair logs of
-releases 1.0 and 1.1 did not hold it: ``repair_routed_timing`` was called
-without being echoed, and none of its messages gives the margin. Both
+releases 1.0 and 1.1 did not hold it: the repair command was not echoed,
+and none of the repair's messages gives the margin. Both
 routed repairs (``tools/route_eco.tcl``, ``tools/eco_route.tcl``) now echo
 their command line into the log, and ``tools/messages.tcl`` reads
 ``-hold_margin`` back from it. Where a layout went through several repairs,
