@@ -9,3 +9,22 @@ proc solver_unjoined_pins { line } {
   }
   return -1
 }
+
+# Hold margin of a routed repair from its command line as the log echoes it:
+# the margin in the libraries' time unit, 0 where the line gives none (the
+# router's default), "unknown" where the value is not a number, and "" for
+# any other line, a pass that skips hold included
+proc routed_hold_margin { line } {
+  if { ![regexp {^repair_routed_timing( |$)} $line] || [regexp {(^| )-skip_hold( |$)} $line] } {
+    return ""
+  }
+  set margins [regexp -all -inline {(?:^| )-hold_margin +(\S+)} $line]
+  if { [llength $margins] == 0 } {
+    return 0
+  }
+  set margin [lindex $margins end]
+  if { [llength $margins] != 2 || ![string is double -strict $margin] } {
+    return unknown
+  }
+  return $margin
+}

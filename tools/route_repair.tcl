@@ -4,21 +4,21 @@
 # Release 1.0's routed repair (route_eco.tcl) loaded the design without that
 # list. Here setup, slew and load are repaired with the list, and hold in a
 # pass of its own that may take the HB delay cells and adds no other buffer.
+# The command lines go into the log, where the margin check reads them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
-puts "Routed repair hold margin $::env(ROUTED_HOLD_MARGIN) ps"
 
 report_worst_slack -min -digits 1
-repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) -skip_hold -setup_margin 0 \
+log_cmd repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) -skip_hold -setup_margin $::env(ROUTED_SETUP_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -verbose 0]
 
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) -skip_design \
-  -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+log_cmd repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) -skip_design \
+  -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -repair_args [list -skip_buffering] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -verbose 0]
