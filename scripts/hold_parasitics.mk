@@ -6,6 +6,7 @@ PARASITICS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 PARASITICS_FLOW_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 PARASITICS_SIGNOFF_SPEF ?= build/signoff/tre_slice/parasitics/FF.spef
 PARASITICS_REPAIR_LOGS ?= $(FLOW_LOGS)/5_2_route_repair.log
+PARASITICS_REPAIR_CONFIG ?=
 PARASITICS_OUT ?= build/hold_parasitics
 PARASITICS_MODES ?= func bist shift capture
 PARASITICS_LIBS ?= $(call view_libs,FF)
@@ -38,16 +39,19 @@ hold-parasitics:
 			|| { echo "HOLD PARASITICS FAIL: the session of mode $$mode did not finish"; exit 1; }; \
 	done; \
 	PARASITICS_OUT=$(PARASITICS_OUT) PARASITICS_MODES='$(PARASITICS_MODES)' \
-	PARASITICS_REPAIR_LOGS='$(PARASITICS_REPAIR_LOGS)' PARASITICS_MESSAGES=$(PNR_MESSAGES) \
+	PARASITICS_REPAIR_LOGS='$(PARASITICS_REPAIR_LOGS)' PARASITICS_REPAIR_CONFIG=$(PARASITICS_REPAIR_CONFIG) \
+	PARASITICS_MESSAGES=$(PNR_MESSAGES) \
 		tclsh scripts/hold_parasitics_verdict.tcl | tee $(PARASITICS_OUT)/verdict.log
 
 # Release 1.1's layout: release 1.0's routed repair padded hold to 6 ps on
-# the flow's extraction, and the ECO's repair to 10 ps on its own nets
+# the flow's extraction, and the ECO's repair to 10 ps on its own nets only,
+# so the layout's margin is 6 ps. That repair's log does not echo its
+# command line, so the margin is read from the flow configuration it ran with.
 hold-parasitics-1.1:
 	@$(MAKE) --no-print-directory hold-parasitics PARASITICS_ODB=$(ECO_RESULTS)/6_final.odb \
 		PARASITICS_FLOW_SPEF=$(ECO_RESULTS)/6_final.spef \
 		PARASITICS_SIGNOFF_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef \
-		PARASITICS_REPAIR_LOGS='$(FLOW_LOGS)/5_2_route_repair.log $(ECO_LOGS)/5_9_eco.log' \
+		PARASITICS_REPAIR_LOGS=$(FLOW_LOGS)/5_2_route_repair.log PARASITICS_REPAIR_CONFIG=flow/config.mk \
 		PARASITICS_OUT=$(ECO_DIR)/hold_parasitics
 
 # Release 1.1's layout must fail on its margin: any other failure, or a

@@ -17,7 +17,23 @@ source $::env(PARASITICS_MESSAGES)
 
 # Hold margin of every routed repair that the layout went through. A later
 # repair on part of the layout leaves the rest at the earlier margin, so the
-# smallest one is the margin of the layout.
+# smallest one is the margin of the layout. Release 1.0's repair did not
+# echo its command line, so its margin comes from the flow configuration
+# that it ran with, where one is named.
+proc configured_margin { path } {
+  if { ![file readable $path] } {
+    fail "missing flow configuration $path"
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if { ![regexp -line {^\s*export\s+ROUTED_HOLD_MARGIN\s*=\s*(\S+)\s*$} $text -> margin]
+       || ![string is double -strict $margin] } {
+    fail "$path sets no ROUTED_HOLD_MARGIN"
+  }
+  return $margin
+}
+
 set margins {}
 foreach log $::env(PARASITICS_REPAIR_LOGS) {
   if { ![file readable $log] } {
@@ -35,6 +51,11 @@ foreach log $::env(PARASITICS_REPAIR_LOGS) {
     }
   }
   close $handle
+  if { [llength $found] == 0 && [info exists ::env(PARASITICS_REPAIR_CONFIG)]
+       && $::env(PARASITICS_REPAIR_CONFIG) ne "" } {
+    lappend found [configured_margin $::env(PARASITICS_REPAIR_CONFIG)]
+    puts "no command line of a routed repair in $log, margin from $::env(PARASITICS_REPAIR_CONFIG)"
+  }
   if { [llength $found] == 0 } {
     fail "$log holds no command line of a routed repair, so its hold margin is unknown"
   }
