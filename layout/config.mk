@@ -18,6 +18,13 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/cts_finish.tcl
 export HOLD_CELLS           = HB*xp67_ASAP7_75t_*
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/hold_cells.tcl
 
+# Setup margin of every repair
+# Release 2.0's gate is 60 ps of setup at SS in sign-off, where the flow's
+# extraction reads a few ps worse, and a first layout at no margin ended at
+# 40 ps on the flow's extraction.
+export SETUP_SLACK_MARGIN  = 60
+export ROUTED_SETUP_MARGIN = 60
+
 # Routed repair margin
 # The flow's extraction read hold up to 9.2 ps better than sign-off's at one
 # end of release 1.1's layout, and 5.2 ps on an earlier one (runs hold_02 and

@@ -100,26 +100,9 @@ v2-floorplan-check: $(V2_CHECK_DEF) $(V2_SRC)/scripts.txt
 	  $(FLOW_PINNED) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
 	  $(V2_SRC)/scripts/check_floorplan.tcl
 
-# Chains of the routed layout and their test description
-V2_CHAINS = $(V2_WORK)/scan_chains_routed.json
-V2_CHAIN_DESCRIPTION = $(FLOW_ROOT)/build/v2/test/tre_slice_test.json
-V2_ROUTED_NETLIST = $(V2_RESULTS)/6_final.v
-
-$(V2_CHAINS): $(V2_FINAL_DEF) $(V2_SRC)/scripts.txt eco/scan_chains.tcl
-	rm -f $@
-	$(V2_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/scan_chains.tcl RUN_LOG_NAME_STEM=6_9_chains \
-	  ECO_SCAN_TRACE=$(abspath $(V2_SRC))/flow/scan_trace.tcl ECO_CHAINS=$@
-	grep '^chain' $(V2_LOGS)/6_9_chains.log
-	test -s $@
-
-$(V2_CHAIN_DESCRIPTION): $(V2_CHAINS) scripts/test_description.py
-	@mkdir -p $(dir $@)
-	python3 scripts/test_description.py $< $@
-
-v2-chains: $(V2_CHAIN_DESCRIPTION)
-
+# Scan shift on the routed netlist
 v2-scan-shift: $(V2_CHAIN_DESCRIPTION)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(V2_ROUTED_NETLIST) \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(V2_RESULTS)/6_final.v \
 	  TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) SCAN_SHIFT_DIR=$(V2_DIR)/scan_shift
 
-.PHONY: v2-floorplan-check v2-chains v2-scan-shift
+.PHONY: v2-floorplan-check v2-scan-shift

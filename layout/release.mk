@@ -1,7 +1,7 @@
 # Release 2.0: views, sign-off and our own checks of the new layout
 # Included by the top Makefile after layout/layout.mk.
 
-V2_NETLIST_ROUTED  = $(V2_RESULTS)/6_final.v
+V2_ROUTED_NETLIST  = $(V2_RESULTS)/6_final.v
 V2_ROUTED_FIGURES  = $(V2_WORK)/route_figures.txt
 V2_CHAINS          = $(V2_WORK)/scan_chains_routed.json
 V2_IMAGE           = $(V2_WORK)/tre_slice_routed.png
@@ -30,6 +30,8 @@ $(V2_IMAGE): $(V2_FINAL_DEF) flow/image.tcl flow/image_scale.py
 
 v2-final: $(V2_FINAL_GDS) $(V2_ROUTED_FIGURES) $(V2_CHAIN_DESCRIPTION) $(V2_IMAGE)
 
+v2-chains: $(V2_CHAIN_DESCRIPTION)
+
 # Hand-off views, by release 1.0's rules
 V2_VIEW_VARS  = VIEW_DIR=$(V2_VIEW_DIR) VIEW_DEF=$(V2_FINAL_DEF) VIEW_GDS=$(V2_FINAL_GDS)
 V2_VIEW_FILES = $(patsubst $(VIEW_DIR)/%,$(V2_VIEW_DIR)/%,$(filter-out %_test.json,$(VIEW_FILES)))
@@ -41,4 +43,23 @@ v2-views: $(V2_FINAL_GDS) $(V2_CHAIN_DESCRIPTION)
 v2-views-check: v2-views
 	$(MAKE) --no-print-directory $(V2_VIEW_VARS) views-check
 
-.PHONY: v2-final v2-views v2-views-check
+.PHONY: v2-final v2-chains v2-views v2-views-check
+
+# The abstract's outline and pins as in release 1.1's LEF, so that
+# integration takes the new views without a change. The reference is a
+# table of release 1.1's LEF (scripts/lef_pins.py table).
+V2_PIN_REFERENCE = layout/reference/release_1.1_pins.txt
+
+v2-lef-match: $(V2_VIEW_DIR)/tre_slice.lef
+	python3 scripts/lef_pins.py compare $(V2_PIN_REFERENCE) $<
+
+# The same check on a LEF with in_data[5] moved by one M5 track must fail
+v2-lef-match-bad: $(V2_VIEW_DIR)/tre_slice.lef
+	@mkdir -p $(V2_DIR)/lef_bad
+	python3 scripts/views_bad_inputs.py lef $< $(V2_DIR)/lef_bad/tre_slice.lef 'in_data[5]' 0.144
+	@python3 scripts/lef_pins.py compare $(V2_PIN_REFERENCE) $(V2_DIR)/lef_bad/tre_slice.lef \
+		> $(V2_DIR)/lef_bad/compare.log; status=$$?; cat $(V2_DIR)/lef_bad/compare.log; \
+		[ $$status -eq 1 ] && grep -q 'only in the reference: pin in_data\[5\]' $(V2_DIR)/lef_bad/compare.log
+	@echo "the pin match fails on a moved pin, as it must"
+
+.PHONY: v2-lef-match v2-lef-match-bad
