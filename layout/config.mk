@@ -22,8 +22,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/hold_cells.tcl
 # Release 2.0's gate is 60 ps of setup at SS in sign-off, where the flow's
 # extraction reads a few ps worse, and a first layout at no margin ended at
 # 40 ps on the flow's extraction.
-export SETUP_SLACK_MARGIN  = 60
-export ROUTED_SETUP_MARGIN = 60
+export SETUP_SLACK_MARGIN  = 20
+export ROUTED_SETUP_MARGIN = 70
 
 # Routed repair margin
 # The flow's extraction read hold up to 9.2 ps better than sign-off's at one

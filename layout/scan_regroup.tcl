@@ -13,13 +13,16 @@ set chain_count 16
 set hop_limit $::env(SCAN_HOP_LIMIT)
 # Hooks are sourced inside a procedure, so the procedures here share these
 # in the global namespace. A group further down the old order costs 5 um,
-# and each ps that a hop's capture leaf is clocked past the allowance 2 um.
+# each ps that a hop's capture leaf is clocked past the allowance 2 um, and
+# each ps of clock path that the two leaves do not share 0.2 um.
 set ::regroup_hop_limit $hop_limit
 set ::regroup_lookahead $::env(SCAN_REGROUP_LOOKAHEAD)
 set ::regroup_skew_allowance $::env(SCAN_REGROUP_SKEW)
 set ::regroup_order_weight 5.0
 set ::regroup_skew_weight 2.0
 set ::regroup_latencies [dict create]
+set ::regroup_ancestries [dict create]
+set ::regroup_tree_weight 0.2
 estimate_parasitics -placement
 
 proc leaf_of { name } {
@@ -92,6 +95,59 @@ proc leaf_latency { leaf } {
   return [dict get $::regroup_latencies $leaf]
 }
 
+proc iterm_arrival { iterm } {
+  set pin [get_pins [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Nets from a leaf up to the clock's root, each with the arrival at its
+# driver, through buffers, inverters and clock gates
+proc leaf_ancestry { leaf } {
+  if { ![dict exists $::regroup_ancestries $leaf] } {
+    set ancestry {}
+    set net $leaf
+    while { $net ne "NULL" } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      lappend ancestry [list $net [iterm_arrival $driver]]
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+        set net [[$inst findITerm A] getNet]
+      } elseif { [regexp {^ICG} $master] } {
+        set net [[$inst findITerm CLK] getNet]
+      } else {
+        break
+      }
+    }
+    dict set ::regroup_ancestries $leaf $ancestry
+  }
+  return [dict get $::regroup_ancestries $leaf]
+}
+
+# Clock path that two leaves do not share, in ps: each ps of it costs the
+# hop between them hold slack through the early and late derates
+proc clock_distance { first second } {
+  if { $first eq $second } {
+    return 0.0
+  }
+  set arrivals [dict create]
+  foreach entry [leaf_ancestry $first] {
+    dict set arrivals [lindex $entry 0] [lindex $entry 1]
+  }
+  set first_arrival [lindex [leaf_ancestry $first] 0 1]
+  set second_arrival [lindex [leaf_ancestry $second] 0 1]
+  foreach entry [leaf_ancestry $second] {
+    lassign $entry net arrival
+    if { [dict exists $arrivals $net] } {
+      return [expr { $first_arrival + $second_arrival - 2 * $arrival }]
+    }
+  }
+  return [expr { $first_arrival + $second_arrival }]
+}
+
 proc nearest_hop { cells x y } {
   set nearest 1e30
   foreach cell $cells {
@@ -134,24 +190,32 @@ proc regroup_chain { cells before gap } {
     set y [lindex $cells 0 3]
   }
   # Groups in the order of the old chain, each next one taken from the few
-  # ahead, so that a chain leaves a leaf for one clocked no later where it
-  # can, within the hop limit
+  # ahead, so that a chain passes to a leaf near in the tree and clocked no
+  # later where it can, within the hop limit
   set pending [lmap entry [lsort -real -index 0 $order] { lindex $entry 1 }]
   set ordered {}
-  set latency [expr { $before ne "" ? [leaf_latency [leaf_of [lindex $before 0]]] : "" }]
+  set leaf [expr { $before ne "" ? [leaf_of [lindex $before 0]] : "" }]
   while { [llength $pending] > 0 } {
+    # The first group waiting is taken at once once the walk starts to
+    # leave it behind
     set best 0
     set best_cost 1e30
-    for { set i 0 } { $i < min($::regroup_lookahead, [llength $pending]) } { incr i } {
+    set first_hop [nearest_hop [dict get $groups [lindex $pending 0]] $x $y]
+    set window [expr { $first_hop > 0.6 * $::regroup_hop_limit ? 1 : $::regroup_lookahead }]
+    for { set i 0 } { $i < min($window, [llength $pending]) } { incr i } {
       set key [lindex $pending $i]
       set hop [nearest_hop [dict get $groups $key] $x $y]
       set cost [expr { $hop + $i * $::regroup_order_weight }]
       if { $hop > $::regroup_hop_limit } {
         set cost [expr { $cost + 1e6 }]
       }
-      set late [expr { $latency eq "" ? 0.0 : [leaf_latency [lindex $key 0]] - $latency - $::regroup_skew_allowance }]
-      if { $late > 0 } {
-        set cost [expr { $cost + $late * $::regroup_skew_weight }]
+      if { $leaf ne "" } {
+        set next_leaf [lindex $key 0]
+        set late [expr { [leaf_latency $next_leaf] - [leaf_latency $leaf] - $::regroup_skew_allowance }]
+        if { $late > 0 } {
+          set cost [expr { $cost + $late * $::regroup_skew_weight }]
+        }
+        set cost [expr { $cost + [clock_distance $leaf $next_leaf] * $::regroup_tree_weight }]
       }
       if { $cost < $best_cost } {
         set best $i
@@ -164,7 +228,7 @@ proc regroup_chain { cells before gap } {
     lappend ordered {*}$walked
     set x [lindex $walked end 2]
     set y [lindex $walked end 3]
-    set latency [leaf_latency [lindex $key 0]]
+    set leaf [lindex $key 0]
   }
   return $ordered
 }
@@ -194,16 +258,23 @@ foreach chain $traced {
     continue
   }
 
-  # A chain keeps its old order where its leaf groups would need a hop past
-  # the limit
+  # Where the leaf groups would need a hop past the limit, the groups go in
+  # the old chain's order alone, and failing that the chain keeps its order
   set before [lindex $head end]
-  set reordered [regroup_chain $body $before $::env(SCAN_REGROUP_GAP)]
-  set around_old [concat [lrange $head end end] $body $tail]
-  set around_new [concat [lrange $head end end] $reordered $tail]
-  if { [longest_hop $around_new] > max($hop_limit, [longest_hop $around_old]) } {
-    puts [format "Scan regroup: chain %d kept, its leaf groups would need a hop of %.1f um" \
-      [dict get $chain index] [longest_hop $around_new]]
-    set reordered $body
+  set reordered $body
+  foreach lookahead [list $::env(SCAN_REGROUP_LOOKAHEAD) 1] {
+    set ::regroup_lookahead $lookahead
+    set candidate [regroup_chain $body $before $::env(SCAN_REGROUP_GAP)]
+    set around_old [concat [lrange $head end end] $body $tail]
+    set around_new [concat [lrange $head end end] $candidate $tail]
+    if { [longest_hop $around_new] <= max($hop_limit, [longest_hop $around_old]) } {
+      set reordered $candidate
+      break
+    }
+    puts [format "Scan regroup: chain %d, groups chosen from %d ahead would need a hop of %.1f um" \
+      [dict get $chain index] $lookahead [longest_hop $around_new]]
+  }
+  if { $reordered eq $body } {
     incr kept
   }
   incr changes_before [leaf_changes [concat $body $tail]]
