@@ -35,8 +35,8 @@ export ROUTED_HOLD_MARGIN = 12
 # slack that both of its sides keep, and the hold at its inputs that ends
 # the move, in ps
 export MACRO_CLOCK_LEVELS = 3
-export MACRO_SETUP_FLOOR  = 90
-export MACRO_HOLD_AIM     = 15
+export MACRO_SETUP_FLOOR  = 60
+export MACRO_HOLD_AIM     = 20
 
 # Chains are regrouped by whole clock leaves; a leaf that a chain passed
 # twice, more than this many cells apart, is grouped once for each pass

@@ -63,3 +63,42 @@ v2-lef-match-bad: $(V2_VIEW_DIR)/tre_slice.lef
 	@echo "the pin match fails on a moved pin, as it must"
 
 .PHONY: v2-lef-match v2-lef-match-bad
+
+# Our own checks on the new layout: release 1.1's, the pin match and the
+# margin check. Every step runs, and the target fails at the end if any of
+# them failed.
+v2-own-checks: v2-views
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-tb-netlist ECO_TB_NETLIST=$(V2_ROUTED_NETLIST) ECO_TB_RUN=tap_reset \
+		ECO_TB_OUT=$(V2_DIR)/tb_netlist || failed="$$failed tap-reset-netlist"; \
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(V2_ROUTED_NETLIST) || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory bist-tap BIST_TAP_NETLIST=$(V2_ROUTED_NETLIST) TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) \
+		BIST_TAP_DIR=$(V2_DIR)/bist_tap || failed="$$failed bist-tap"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(V2_ROUTED_NETLIST) TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) \
+		SCAN_SHIFT_DIR=$(V2_DIR)/scan_shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(V2_ROUTED_NETLIST) TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) \
+		SCAN_CAPTURE_DIR=$(V2_DIR)/scan_capture || failed="$$failed scan-capture"; \
+	$(MAKE) --no-print-directory ir IR_DEF=$(V2_FINAL_DEF) IR_SPEF=$(V2_RESULTS)/6_final.spef \
+		IR_NETLIST=$(V2_ROUTED_NETLIST) IR_OUT=$(V2_DIR)/ir TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) || failed="$$failed ir"; \
+	tclsh scripts/slvt_share.tcl $(V2_ROUTED_NETLIST) || failed="$$failed slvt"; \
+	$(MAKE) --no-print-directory v2-floorplan-check V2_CHECK_DEF=$(V2_FINAL_DEF) || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory v2-views-check || failed="$$failed views"; \
+	$(MAKE) --no-print-directory v2-lef-match || failed="$$failed lef-match"; \
+	$(MAKE) --no-print-directory hold-parasitics PARASITICS_ODB=$(V2_RESULTS)/6_final.odb \
+		PARASITICS_FLOW_SPEF=$(V2_RESULTS)/6_final.spef PARASITICS_SIGNOFF_SPEF=$(V2_SIGNOFF_OUT)/parasitics/FF.spef \
+		PARASITICS_REPAIR_LOGS=$(V2_LOGS)/5_2_route_repair.log PARASITICS_OUT=$(V2_DIR)/hold_parasitics \
+		|| failed="$$failed hold-parasitics"; \
+	$(MAKE) --no-print-directory v2-equiv || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory worst-paths WORST_PATHS_RUN=$(V2_SIGNOFF_OUT) \
+		WORST_PATHS_OUT=$(V2_DIR)/worst_paths.rst || failed="$$failed worst-paths"; \
+	if [ -n "$$failed" ]; then echo "own checks of release 2.0 failed:$$failed"; exit 1; fi; \
+	echo "own checks of release 2.0 passed"
+
+# Release 2.0's whole sign-off and our checks on its layout
+v2-signoff: v2-final v2-views $(ECO_SRC)/tb.txt
+	@status=0; \
+	signoff run $(V2_SIGNOFF) --out $(V2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory v2-own-checks || status=1; \
+	exit $$status
+
+.PHONY: v2-own-checks v2-signoff

@@ -2,3 +2,8 @@
 # the registers that no scan flop of the kit can replace
 source [file join $::env(LAYOUT_SCRIPTS) scan_swap.tcl]
 source [file join [file dirname [info script]] scan_mux.tcl]
+
+# Crosstalk terms of the timing, kept in the database for every later stage
+if { [info exists ::env(TIMING_AIM_TCL)] && $::env(TIMING_AIM_TCL) ne "" } {
+  source $::env(TIMING_AIM_TCL)
+}
