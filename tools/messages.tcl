@@ -9,3 +9,27 @@ proc solver_unjoined_pins { line } {
   }
   return -1
 }
+
+# Hold repair of a stage: the cells it inserted, or -1 for any other line
+proc hold_repair_inserted { line } {
+  if { [regexp {^\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.} $line -> cells] } {
+    return $cells
+  }
+  return -1
+}
+
+# Hold repair of a stage: the cells it resized, or -1 for any other line
+proc hold_repair_resized { line } {
+  if { [regexp {^\[INFO RSZ-0132\] Resized (\d+) instances\.} $line -> cells] } {
+    return $cells
+  }
+  return -1
+}
+
+# Buffers that a repair removed, or -1 for any other line
+proc repair_removed_buffers { line } {
+  if { [regexp {^\[INFO RSZ-0059\] Removed (\d+) buffers\.} $line -> cells] } {
+    return $cells
+  }
+  return -1
+}
