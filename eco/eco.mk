@@ -145,8 +145,9 @@ eco-own-checks: eco-views
 	tclsh scripts/slvt_share.tcl $(ECO_NETLIST) || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory eco-floorplan-check || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory eco-views-check || failed="$$failed views"; \
-	$(MAKE) --no-print-directory hold-report HOLD_ODB=$(ECO_RESULTS)/6_final.odb \
-		HOLD_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef HOLD_OUT=$(ECO_DIR)/hold || failed="$$failed hold-report"; \
+	$(MAKE) --no-print-directory hold-report HOLD_STAGES='$(HOLD_STAGES) eco=$(ECO_RESULTS)/6_final.odb' \
+		HOLD_LOGS='$(HOLD_LOGS) eco=$(ECO_LOGS)/5_9_eco.log' HOLD_EDITS=eco=$(ECO_FIGURES) \
+		HOLD_SIGNOFF=$(ECO_SIGNOFF_OUT) HOLD_OUT=$(ECO_DIR)/hold || failed="$$failed hold-report"; \
 	$(MAKE) --no-print-directory hold-parasitics PAR_ODB=$(ECO_RESULTS)/6_final.odb \
 		PAR_FLOW_SPEF=$(ECO_RESULTS)/6_final.spef PAR_SIGNOFF_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef \
 		PAR_OUT=$(ECO_DIR)/hold_parasitics/shift || failed="$$failed hold-parasitics"; \

@@ -1,6 +1,6 @@
-# Hold buffers of a routed layout: what each one fixes, by path, clock leaf and mode
+# Hold cells of a routed layout: what each one fixes, by path, clock leaf and mode
 
-foreach name {HOLD_ODB HOLD_OUT HOLD_MODE} {
+foreach name {HOLD_ODB HOLD_OUT HOLD_MODE HOLD_CELLS} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "HOLD FAIL: $name is not set"
     exit 1
@@ -25,6 +25,7 @@ proc need_file { path } {
 # Timing sessions read the fast libraries, the parasitics and one mode's
 # constraints. The table session needs the database alone.
 need_file $::env(HOLD_ODB)
+need_file $::env(HOLD_CELLS)
 if { $mode ne "report" } {
   if { $mode ni $modes } {
     fail "HOLD_MODE is $mode, not one of report $modes"
@@ -45,13 +46,24 @@ read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cells
+# Hold cells, as the census found them, whatever their name or master
+set handle [open $::env(HOLD_CELLS)]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set hold_names [dict create]
+foreach line [lrange $lines 1 end-1] {
+  dict set hold_names [lindex [split $line \t] 0] 1
+}
+if { [lindex $lines end] ne "end [dict size $hold_names]" } {
+  fail "$::env(HOLD_CELLS) ends before its end line"
+}
+
 proc is_hold { inst } {
-  expr { [regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|DLY)} [[$inst getMaster] getName]] }
+  dict exists $::hold_names [$inst getName]
 }
 
 proc is_repeater { inst } {
-  expr { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![is_hold $inst] }
+  expr { [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && ![is_hold $inst] }
 }
 
 proc is_bterm { object } {
@@ -165,8 +177,8 @@ foreach inst [$block getInsts] {
     lappend hold_buffers $inst
   }
 }
-if { [llength $hold_buffers] == 0 } {
-  fail "no hold buffer in $::env(HOLD_ODB)"
+if { [llength $hold_buffers] != [dict size $hold_names] } {
+  fail "$::env(HOLD_ODB) holds [llength $hold_buffers] of the [dict size $hold_names] hold cells of the census"
 }
 set roots {}
 foreach inst $hold_buffers {
@@ -366,21 +378,27 @@ proc link_class { source_kind end_kind } {
     port_out:data {
       return data_port
     }
-    flop:D -
-    latch:D -
     macro:in {
       if { $source_kind eq "port_in:data" } {
         return data_port
       }
-      return functional_d
+      return macro_input
+    }
+    flop:D -
+    latch:D {
+      if { $source_kind eq "port_in:data" } {
+        return data_port
+      }
+      return register
     }
   }
   return other
 }
-set classes {scan_hop chain_port functional_d data_port other}
+set classes {macro_input scan_hop chain_port register data_port other}
+set class_title(macro_input) "macro input"
 set class_title(scan_hop) "scan hop (flop Q/QN to SI)"
 set class_title(chain_port) "lockup latch and chain ports"
-set class_title(functional_d) "functional D or macro input"
+set class_title(register) "register to register (D)"
 set class_title(data_port) "data port"
 set class_title(other) "other (scan_en, resets, logic)"
 set relations {same_leaf other_leaf other_clock no_register}
@@ -539,6 +557,25 @@ proc median { values } {
   return [lindex $sorted [expr { [llength $sorted] / 2 }]]
 }
 
+# Cause of each hold cell and the endpoints behind them, for the table and
+# the timing session without the hold cells
+set handle [open [file join $out_dir hold_causes.tsv] w]
+puts $handle [join {cell master area_um2 cause binding relation} \t]
+foreach buffer_row $buffer_rows {
+  puts $handle [join $buffer_row \t]
+}
+puts $handle "end [llength $buffer_rows]"
+close $handle
+set handle [open [file join $out_dir hold_endpoints.tsv] w]
+puts $handle [join {endpoint kind cause slack_ps binding} \t]
+foreach end [lsort [array names endpoint]] {
+  set link $endpoint($end)
+  puts $handle [join [list $end [dict get $link end_kind] [dict get $link class] \
+    [expr { [dict get $link slack] eq "" ? "-" : [dict get $link slack] }] [dict get $link binding]] \t]
+}
+puts $handle "end [array size endpoint]"
+close $handle
+
 # Logic cells and their area, ties included, without taps, fill and macros
 set cells 0
 set cell_area 0.0
@@ -609,15 +646,15 @@ foreach class $classes {
 }
 say ""
 say "By binding mode (least hold slack, ties within $tie_ps ps joined by +) and class, buffers / endpoints"
-set short_titles {"scan hop" "chain port" "functional D" "data port" other}
-say [format "%-26s %14s %14s %14s %14s %14s" mode {*}$short_titles]
+set short_titles {"macro input" "scan hop" "chain port" "register" "data port" other}
+say [format "%-26s %14s %14s %14s %14s %14s %14s" mode {*}$short_titles]
 foreach binding $bindings {
   set cells_of_row {}
   foreach class $classes {
     lappend cells_of_row [format "%6d / %-5d" [count buffers_by_binding $class,$binding] \
       [count endpoints_by_binding $class,$binding]]
   }
-  say [format "%-26s %14s %14s %14s %14s %14s" $binding {*}$cells_of_row]
+  say [format "%-26s %14s %14s %14s %14s %14s %14s" $binding {*}$cells_of_row]
 }
 say ""
 say "Endpoints by class: hold slack at FF in the binding mode, the delay from the hold tree's root input"
