@@ -59,10 +59,10 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - ``views-lib-check``
      - at SS, TT and FF, every setup, hold and clock-to-output figure of the model lies within 3 ps of the routed block's own timing from the same SPEF, libraries and constraints without drivers, and neither has an arc that the other lacks. As in the model, setup and hold count the block's derates and clock-to-output does not, and the resets are timed as recovery checks. Setup and hold agree to 0.01 ps, and the output tables, which are linear between load points up to 80 fF apart, leave up to 1.1 ps at SS, so 3 ps passes a sound model while a wrong corner (200 ps) or a missing SPEF (361 ps) fails
      - a slow model with the early ``out_valid`` clock-to-output arc 10 ps late, made by ``views-check-bad``, and the slow model that the views script wrote before it read its SPEF back (up to 361 ps off, on ``rst_n``)
-   * - hold buffers by cause
+   * - hold cells by stage and cause
      - ``hold-report``
-     - every hold buffer of the routed layout is classed by the path it mends (scan hop, chain port, functional D or macro input, data port), by clock leaf and by the mode whose hold binds, each mode timed in a session of its own on sign-off's FF parasitics
-     - a SPEF path that does not exist, a mode table without its end line, a table line with a field cut off, and a table whose first row names another buffer
+     - every cell of the routed layout that the placed design lacks has exactly one kind (hold, clock tree, scan-enable tree, setup buffer or logic, design buffer, port buffer, fill, tie or ECO edit) and the stage that put it in, each stage's new hold cells number what its log says its hold repair inserted, and a hold cell that a later stage took out is among the buffers that stage's log removed. Each hold cell is then classed by the path it mends (macro input, scan hop, chain port, register to register, data port), by clock leaf and by the mode whose hold binds, each mode timed in a session of its own on sign-off's FF parasitics, and its area and its power in the sign-off run are tabled by stage and cause
+     - a final database with one hold cell renamed, one given an inverter in place of its delay cell, and one renamed as a setup buffer (``hold-report-bad``): each refused, naming the cell. Also a SPEF path that does not exist, a mode table without its end line and a table line with a field cut off
    * - wire models against sign-off's extraction
      - ``hold-parasitics``
      - the hold slack of every end within 40 ps under the placement estimate, the global-route estimate and the flow's extraction, each against sign-off's FF extraction, with the mean, 99th and 99.9th percentile and worst excess printed

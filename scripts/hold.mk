@@ -29,7 +29,7 @@ HOLD_DELAY_POLICY ?=
 # Release 1.1's hold cells (run hold_03), against which the recovery target
 # of half the area is set
 HOLD_REFERENCE_CELLS = 3868
-HOLD_REFERENCE_AREA_UM2 = 315.18
+HOLD_REFERENCE_AREA_UM2 = 315.03
 
 HOLD_SESSION = taskset -c $(HOLD_CPUS) $(PNR_SCRIPT) -threads 1
 HOLD_STAGE_TABLES = $(HOLD_OUT)/stages

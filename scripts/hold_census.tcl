@@ -101,9 +101,9 @@ set kinds {
   hold          {^hold[0-9]+$}                 {^(BUF|HB|DLY)}
   clock_tree    {^clkbuf_}                     {^(BUF|CKBUF|INV|CKINV)}
   scan_enable   {^scan_en_tree_[0-9]+_[0-9]+$} {^(BUF|INV)}
-  setup_buffer  {^rebuffer[0-9]+$}             {^(BUF|INV|CKINV)}
-  setup_logic   {^remap[0-9]+$}                {^(INV|CKINV|BUF|NAND|NOR|AND|OR|XOR|XNOR|AO|OA|MAJ|FA|HA)}
-  design_buffer {^load_slew[0-9]+$}            {^(BUF|INV)}
+  setup_buffer  {^rebuffer[0-9]+$}             {^(BUF|HB|INV|CKINV)}
+  setup_logic   {^remap[0-9]+$}                {^(?!DFF|SDF|DHL|DLL|ICG|TIE|FILLER|DECAP|TAPCELL|HB|DLY|fakeram)}
+  design_buffer {^load_slew[0-9]+$}            {^(BUF|HB|INV)}
   port_buffer   {^(input|output)[0-9]+$}       {^BUF}
   fill          {^FILLER_}                     {^(FILLER|DECAP)}
   tie           {^TIE_}                        {^TIE(HI|LO)}
@@ -179,6 +179,9 @@ foreach name $names($final) {
   set inserted_at($name) $inserted
   set master_at($name) $changed
   bump kind_count [lindex $found 0],$inserted
+  if { [lindex $found 0] ne "hold" && [regexp {^(HB|DLY)} $master] } {
+    bump delay_cells [lindex $found 0],$inserted,$master
+  }
   bump kind_area [lindex $found 0],$inserted [lindex $cell($final,$name) 2]
 }
 foreach name [array names edit_added] {
@@ -400,6 +403,15 @@ if { $outside == 0 } {
 foreach key [lsort [array names barred_cells]] {
   lassign [split $key ,] stage kind master
   say [format "  %-14s %-14s %-24s %6d outside the policy" $stage $kind $master $barred_cells($key)]
+}
+say ""
+say "Delay cells (HB, DLY) that other repairs put in, which the hold count leaves out"
+if { ![array exists delay_cells] } {
+  say "  none"
+}
+foreach key [lsort [array names delay_cells]] {
+  lassign [split $key ,] kind stage master
+  say [format "  %-14s %-14s %-24s %6d" $stage $kind $master $delay_cells($key)]
 }
 say ""
 say [format "FIGURE hold_census_new_cells %d" $new_cells]
