@@ -20,6 +20,11 @@ HOLD_CPUS ?= 0
 # the platform's stand-in flop libraries and a second SIMPLE RVT release
 HOLD_LIBS ?= $(filter-out %_FAKE.lib %_250407.lib.gz,$(call view_libs,FF))
 
+# The power corner's libraries and supply, for the input pins of the hold
+# cells in the sign-off run's power
+HOLD_POWER_LIBS ?= $(filter-out %_FAKE.lib %_250407.lib.gz,$(call view_libs,TT))
+HOLD_POWER_VOLTS ?= 0.7
+
 # Barred cells, and those of them that the delay-cell policy allows in a
 # stage, as stage:pattern (* for every stage). Release 1.1's flow bars HB
 # cells in every stage, so its routed repairs' HB cells stand outside.
@@ -63,7 +68,10 @@ hold-report: hold-census
 	@HOLD_ODB=$(HOLD_ODB) HOLD_CELLS=$(HOLD_OUT)/hold_cells.tsv HOLD_OUT=$(HOLD_OUT) HOLD_MODE=report \
 		$(HOLD_SESSION) scripts/hold_buffers.tcl > $(HOLD_OUT)/report.log 2>&1 \
 		|| { grep -E 'HOLD FAIL|rror' $(HOLD_OUT)/report.log | head -10; exit 1; }
-	@HOLD_OUT=$(HOLD_OUT) HOLD_SIGNOFF=$(HOLD_SIGNOFF) HOLD_STAGES='$(HOLD_STAGES)' \
+	@HOLD_CELLS=$(HOLD_OUT)/hold_cells.tsv HOLD_POWER_LIBS='$(HOLD_POWER_LIBS)' HOLD_PIN_CAPS=$(HOLD_OUT)/hold_pin_caps.tsv \
+		$(HOLD_SESSION) scripts/hold_pin_caps.tcl > $(HOLD_OUT)/pin_caps.log 2>&1 \
+		|| { grep -E 'HOLD FAIL|rror' $(HOLD_OUT)/pin_caps.log | head -10; exit 1; }
+	@HOLD_OUT=$(HOLD_OUT) HOLD_SIGNOFF=$(HOLD_SIGNOFF) HOLD_STAGES='$(HOLD_STAGES)' HOLD_POWER_VOLTS=$(HOLD_POWER_VOLTS) \
 		HOLD_REFERENCE='$(HOLD_REFERENCE_CELLS) $(HOLD_REFERENCE_AREA_UM2)' \
 		tclsh scripts/hold_table.tcl > $(HOLD_OUT)/table.log 2>&1 \
 		|| { grep -E 'HOLD FAIL' $(HOLD_OUT)/table.log | head -10; exit 1; }
