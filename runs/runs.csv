@@ -46,3 +46,4 @@ full10,2026-12-21,82e5ccd,sign-off,0.068,0.000,0.008,,0,9502.1,62777,make signof
 ci8,2026-12-21,82e5ccd,CI dry run,,,,,,,,.ci/run on a clean clone with an empty HOME beside run full10: make test passes in 20 min; the new tester-order self-tests pass and their wrong-answer case fails; a first try that also cleared the environment failed for want of FLOW_HOME (the cell models came out empty and the circuit tests failed)
 rel5,2026-12-21,82e5ccd,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full10: SIGNOFF PASS with 31 checks passed; nothing open; 32 min
 ci10,2026-12-21,5c44b19,CI dry run,,,,,,,,.ci/run on a clean clone of the release-1.3 commit with an empty HOME on an idle machine: make test passes in 6 min; the generator's, SAT, circuit and STIL self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
+hold_03,2026-12-22,c72c92a,hold report,,,0.008,,,315.0,3868,release 1.1's layout from a fresh make release-1.1 (ECO sign-off PASS): census of the stage databases finds 3868 hold cells (2135 tree; 1498 global route; 225 routed repair; 10 ECO) of 3574 BUF and 294 HB; 315.03 um2; 0.122 mW or 0.17% of 70.15 mW at the sign-off workload; 1957 on macro inputs; 1174 scan hops; 101 chain ports; 140 register paths; 496 data ports; 295 barred HB cells outside the delay-cell policy; median slack without the hold cells 9.3 ps at macro inputs and 12.9 ps on scan hops against -33.3 ps at data ports; three spoiled databases refused
