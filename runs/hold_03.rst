@@ -86,7 +86,7 @@ The power row is each cell's own power plus its input pin's switching (0.1049 an
 
 The 3,868 cells are 3,574 BUF, 251 HB1xp67, 42 HB2xp67 and one HB4xp67. The 285 HB cells that the README gave for release 1.0 are 284 hold cells and the port buffer ``input46``, which the routed repair resized from BUF to HB2xp67 among its 60 resized cells (the other 59 are tree and global-route hold cells). ``input46`` is a port buffer of placement, so it is not counted as a hold cell, but it stands among the barred cells. The report lists 295 barred cells outside the delay-cell policy, all HB cells of the two routed repairs, since release 1.1's flow bars ``*xp*_ASAP7*`` in every stage (``HOLD_DELAY_POLICY`` is empty).
 
-The hold cells draw 0.122 mW at the sign-off workload, 0.17% of the block's 70.15 mW and 0.81% of the 15.14 mW that the block draws besides its macros. The chain-port cells draw nothing, since the workload runs the functional mode with ``scan_in`` tied low. The share leaves out the extra wire that a driving net runs to its hold cell, glitches, and the shift and BIST modes.
+The hold cells draw 0.122 mW at the sign-off workload, 0.17% of the block's 70.15 mW and 0.81% of the 15.14 mW that the block draws besides its macros. The chain-port cells draw 0.018 uW in all, mostly leakage, since the workload runs the functional mode with ``scan_in`` tied low. The share leaves out the extra wire that a driving net runs to its hold cell, glitches, and the shift and BIST modes.
 
 Slack before repair
 -------------------
@@ -119,9 +119,9 @@ Failing case
     HOLD FAIL: stage eco took out 1 hold cells (hold14314), its log reports 0 buffers removed
     hold-report-bad: the census refused every spoiled layout and named the spoiled cell
 
-The three copies have a hold cell renamed, the same cell given an inverter, and another hold cell renamed as a setup buffer (``rebuffer900000``).
+The three copies have a hold cell renamed, the same cell given an inverter, and another hold cell renamed as a setup buffer (``rebuffer900000``). The table step also refused a sign-off folder without the run's activity (``HOLD FAIL: missing .../activity/activity.tcl: the sign-off run's activity is needed``).
 
 What was not checked
 --------------------
 
-The slack before repair is read on the final layout's tree, sizing and placement with estimated wires, which is not what each repair saw at its own stage. Run hold_02 found that the placement estimate reads hold up to 7.9 ps better than sign-off at the 99th percentile. The release-1.0 configuration (``make release-1.0``) was not run, so its own-checks call of ``hold-report`` was timed and counted here but had no sign-off power to read. The ECO's own-checks call was run alone, with the main build's folders, not inside ``eco-own-checks``. On the release-2.0 layout the census was run only through global route, the stages that exist so far, where it counts 907 and 2,223 hold cells and found HB cells among the setup buffers. The release-2.0 layout's routed stages and its ``HOLD_BARRED`` list were not tried.
+The slack before repair is read on the final layout's tree, sizing and placement with estimated wires, which is not what each repair saw at its own stage. Run hold_02 found that the placement estimate reads hold up to 7.9 ps better than sign-off at the 99th percentile. The release-1.0 configuration (``make release-1.0``) was not run, so its own-checks call of ``hold-report`` was timed and counted here but had no sign-off power to read. The ECO's own-checks call was run alone, with the main build's folders, not inside ``eco-own-checks``. On the release-2.0 layout the census was run only through global route, the stages that exist so far, where it counts 907 and 2,223 hold cells and found HB cells among the setup buffers. The release-2.0 layout's routed stages and its ``HOLD_BARRED`` list were not tried. A hold cell renamed as a setup buffer in a stage whose log reports removed buffers of its own (global route removes 712) would pass the census, as long as that log's removals cover it.
