@@ -14,3 +14,8 @@ PNR_ROUTE_REPAIR = $(FLOW_ROOT)/tools/route_eco.tcl
 
 # The router's messages that the project's scripts read
 PNR_MESSAGES = $(FLOW_ROOT)/tools/messages.tcl
+
+# Crosstalk of a routed layout by the router's coupling-aware timing, and its
+# list of nets that switching neighbours can throw
+PNR_CROSSTALK = $(FLOW_ROOT)/tools/crosstalk.tcl
+PNR_CROSSTALK_SPOIL = $(FLOW_ROOT)/tools/crosstalk_spoil.tcl
