@@ -16,6 +16,7 @@ include eco/eco.mk
 include tools/eco.mk
 include tools/netlist_bench.mk
 include scripts/worst_paths.mk
+include scripts/crosstalk.mk
 
 # Production patterns of the ECO layout: the pattern set is made from the
 # chain description, and the hand-off's STIL and test description from it
@@ -52,6 +53,7 @@ help:
 	@echo "make rtl-replay rtl-replay-mutant  the pattern set on the release RTL and on one RTL mutant"
 	@echo "make bist-grade  memory BIST grade of every macro-pin fault on the routed netlist"
 	@echo "make bist-grade-check bist-grade-bad  the grade against sampled faults on the release RTL, and a spoiled grade refused"
+	@echo "make crosstalk   setup and hold with the delay of switching neighbours, and the nets they can throw"
 
 # Reference model and its generated cases
 model-check:
