@@ -23,13 +23,15 @@ XTALK_SESSION = XTALK_ODB=$(XTALK_ODB) XTALK_RULES=$(XTALK_RULES) XTALK_COUPLING
 # delays that a later SDC in the same session can't replace
 $(XTALK_OUT)/delay_%_SS.txt: $(XTALK_ODB) constraints/%.sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
 	@mkdir -p $(XTALK_OUT)
-	XTALK_PART=delay XTALK_CHECK=setup XTALK_NAME=$*_SS XTALK_OUT=$@ XTALK_SDC=constraints/$*.sdc \
+	@echo "crosstalk: setup of $* at SS"
+	@XTALK_PART=delay XTALK_CHECK=setup XTALK_NAME=$*_SS XTALK_OUT=$@ XTALK_SDC=constraints/$*.sdc \
 	XTALK_LIBS='$(call xtalk_libs,SS)' $(XTALK_SESSION) > $(XTALK_OUT)/delay_$*_SS.log 2>&1 \
 		|| { grep -E 'CROSSTALK FAIL|ERROR|rror' $(XTALK_OUT)/delay_$*_SS.log | head -5; exit 1; }
 
 $(XTALK_OUT)/delay_%_FF.txt: $(XTALK_ODB) constraints/%.sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
 	@mkdir -p $(XTALK_OUT)
-	XTALK_PART=delay XTALK_CHECK=hold XTALK_NAME=$*_FF XTALK_OUT=$@ XTALK_SDC=constraints/$*.sdc \
+	@echo "crosstalk: hold of $* at FF"
+	@XTALK_PART=delay XTALK_CHECK=hold XTALK_NAME=$*_FF XTALK_OUT=$@ XTALK_SDC=constraints/$*.sdc \
 	XTALK_LIBS='$(call xtalk_libs,FF)' $(XTALK_SESSION) > $(XTALK_OUT)/delay_$*_FF.log 2>&1 \
 		|| { grep -E 'CROSSTALK FAIL|ERROR|rror' $(XTALK_OUT)/delay_$*_FF.log | head -5; exit 1; }
 
@@ -38,7 +40,8 @@ $(XTALK_OUT)/delay_%_FF.txt: $(XTALK_ODB) constraints/%.sdc constraints/tre_slic
 # tree constant, and the router then takes those nets for quiet.
 $(XTALK_OUT)/glitch_%.txt: $(XTALK_ODB) constraints/flow.sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
 	@mkdir -p $(XTALK_OUT)
-	XTALK_PART=glitch XTALK_NAME=$* XTALK_OUT=$@ XTALK_SDC=constraints/flow.sdc \
+	@echo "crosstalk: thrown nets at $*"
+	@XTALK_PART=glitch XTALK_NAME=$* XTALK_OUT=$@ XTALK_SDC=constraints/flow.sdc \
 	XTALK_LIBS='$(call xtalk_libs,$*)' $(XTALK_SESSION) > $(XTALK_OUT)/glitch_$*.log 2>&1 \
 		|| { grep -E 'CROSSTALK FAIL|ERROR|rror' $(XTALK_OUT)/glitch_$*.log | head -5; exit 1; }
 
@@ -49,14 +52,14 @@ XTALK_RESULTS = $(foreach mode,$(XTALK_MODES),$(XTALK_OUT)/delay_$(mode)_SS.txt 
 # one as on a bound that is broken
 crosstalk:
 	@for result in $(XTALK_RESULTS); do $(MAKE) --no-print-directory $$result || true; done
-	tclsh scripts/crosstalk_summary.tcl $(XTALK_GLITCH_BOUND) $(XTALK_OUT)/crosstalk.txt \
+	@tclsh scripts/crosstalk_summary.tcl $(XTALK_GLITCH_BOUND) $(XTALK_OUT)/crosstalk.txt \
 		'$(XTALK_MODES)' $(XTALK_OUT)
 
 # The thrown nets alone
 crosstalk-glitch:
 	@for result in $(XTALK_OUT)/glitch_SS.txt $(XTALK_OUT)/glitch_FF.txt; do \
 		$(MAKE) --no-print-directory $$result || true; done
-	tclsh scripts/crosstalk_summary.tcl $(XTALK_GLITCH_BOUND) $(XTALK_OUT)/crosstalk.txt '' $(XTALK_OUT)
+	@tclsh scripts/crosstalk_summary.tcl $(XTALK_GLITCH_BOUND) $(XTALK_OUT)/crosstalk.txt '' $(XTALK_OUT)
 
 # A case that must fail: release 1.0's layout, on which the router reports no
 # net ahead of a reset pin, with one reset pin hung on net8258. That net of
@@ -68,7 +71,7 @@ XTALK_BAD_DIR = build/crosstalk/bad
 
 $(XTALK_BAD_DIR)/spoiled.odb: $(XTALK_BAD_BASE) $(PNR_CROSSTALK_SPOIL)
 	@mkdir -p $(XTALK_BAD_DIR)
-	XTALK_SPOIL_BASE=$(XTALK_BAD_BASE) XTALK_SPOIL_NET=$(XTALK_BAD_NET) XTALK_SPOIL_OUT=$@ \
+	@XTALK_SPOIL_BASE=$(XTALK_BAD_BASE) XTALK_SPOIL_NET=$(XTALK_BAD_NET) XTALK_SPOIL_OUT=$@ \
 	XTALK_LIBS='$(call xtalk_libs,SS)' XTALK_SDC=constraints/flow.sdc XTALK_RULES=$(XTALK_RULES) \
 		taskset -c $(XTALK_CPUS) $(PNR_SCRIPT) -threads 2 $(PNR_CROSSTALK_SPOIL) > $(XTALK_BAD_DIR)/spoil.log 2>&1 \
 		|| { grep -E 'FAIL|ERROR|rror' $(XTALK_BAD_DIR)/spoil.log | head -5; exit 1; }
