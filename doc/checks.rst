@@ -67,6 +67,10 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - ``hold-parasitics``
      - the hold slack of every end within 40 ps under the placement estimate, the global-route estimate and the flow's extraction, each against sign-off's FF extraction, with the mean, 99th and 99.9th percentile and worst excess printed
      - a sign-off SPEF that does not exist
+   * - crosstalk
+     - ``crosstalk``
+     - on a routed layout, setup at SS and hold at FF in every mode stay met once the router's coupling terms slow late edges and hasten early ones, and no net that the router flags ahead of a set or reset pin, a clock pin or a macro input peaks at half the supply or more. Nets under the router's own threshold, and clock-gate enables, are not judged (run xtalk_01)
+     - release 1.0's layout with one flop's reset pin hung on a long reset-tree net (0.83 of the supply, ``crosstalk-bad``), and release 1.1's layout itself (-193.3 ps setup in ``func`` and 0.87 of the supply)
    * - pattern generator and fault simulator
      - ``atpg-test``
      - on small scan circuits, the model, fault list, serial and capture grades, unloads and the generator's tests and classes equal brute-force answers or the committed ones, and every test cube the generator writes detects its fault in our simulator
