@@ -47,3 +47,4 @@ ci8,2026-12-21,82e5ccd,CI dry run,,,,,,,,.ci/run on a clean clone with an empty 
 rel5,2026-12-21,82e5ccd,sign-off --release,0.068,0.000,0.008,,0,9502.1,62777,signoff run signoff/tre_slice_eco.toml --release on the build of full10: SIGNOFF PASS with 31 checks passed; nothing open; 32 min
 ci10,2026-12-21,5c44b19,CI dry run,,,,,,,,.ci/run on a clean clone of the release-1.3 commit with an empty HOME on an idle machine: make test passes in 6 min; the generator's, SAT, circuit and STIL self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
 xtalk_01,2026-12-22,1a8c1b2,crosstalk analysis,-0.193,,-0.0003,,,,,make crosstalk on release 1.1's routed layout: setup at SS and hold at FF in 4 modes with the router's coupling terms; WNS and hold are the coupled figures (plain +0.061 and +0.009); worst change 461 ps; func and bist setup and func/shift/capture hold fail; router flags 6 nets ahead of reset pins at SS (4 at FF) and names one (driver rebuffer8258/Y) at 0.87 of the supply against a bound of 0.5; release 1.0 flags none; make crosstalk-bad fails on the spoiled release-1.0 copy at 0.83
+xtalk_02,2026-12-22,1a8c1b2,crosstalk analysis,-0.240,,0.006,,,,,make crosstalk on release 2.0's first routed layout (build/v2); coupled figures (plain +0.071 and +0.013); worst change 386 ps; func and bist setup fail with coupling; hold passes in every mode; the router flags no net ahead of reset pins at SS or FF

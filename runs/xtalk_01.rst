@@ -98,6 +98,26 @@ The failing case
 
 Release 1.1 itself also fails both bounds, so the analysis has been seen to fail on a real layout as well.
 
+Release 2.0's layout
+--------------------
+
+The same ``make crosstalk`` ran on release 2.0's first routed layout as the release-2.0 flow built it (``build/v2``), copied before the analysis, with ``XTALK_ODB`` and ``XTALK_OUT`` set on the command line:
+
+======== ====== ===== ====== ============= ===================== ====================================
+mode     corner check plain  with coupling worst change at an end worst end with coupling
+======== ====== ===== ====== ============= ===================== ====================================
+func     SS     setup 71.0   -239.7        386.1                 ``u_sequencer.entry_taken[0]`` D
+func     FF     hold  13.3   6.0           147.0                 ``g_bank[4]`` macro ``wd_in[23]``
+bist     SS     setup 71.0   -230.5        378.9                 ``u_sequencer.entry_taken[0]`` D
+bist     FF     hold  13.3   8.5           147.0                 ``u_ingress.g_slot[1].word[9]`` D
+shift    SS     setup 4374.8 4322.7        369.0                 ``u_egress.head[90]`` D
+shift    FF     hold  13.3   6.0           147.0                 ``g_bank[4]`` macro ``wd_in[23]``
+capture  SS     setup 3667.8 3369.2        381.0                 ``u_tap.state[0]`` D
+capture  FF     hold  13.3   6.0           147.0                 ``g_bank[4]`` macro ``wd_in[23]``
+======== ====== ===== ====== ============= ===================== ====================================
+
+It fails on setup with coupling in ``func`` and ``bist`` only. The router flags no net ahead of set or reset pins at either corner (648 data nets by timing windows at SS, 1362 at FF), so the glitch bound passes. Release 2.0 comes from its own synthesis, so cell names do not carry over. The gates that take the same read-data bits of bank 0 (``rd_out`` 85, 103, 104, 109, 112 and 114) get their control from three nets driven by ``rebuffer8492/Y``, ``rebuffer8493/Y`` and ``rebuffer8494/Y``, with 33 to 37 pins each. A one-off query finds no set or reset pin in their fan-out, so the router does not class them as reset nets and gives them no figure.
+
 What it does not cover
 ----------------------
 
