@@ -63,8 +63,8 @@ crosstalk-glitch:
 
 # A case that must fail: release 1.0's layout, on which the router reports no
 # net ahead of a reset pin, with one reset pin hung on net8258. That net of
-# the reset tree in bank 0 runs long beside busy neighbours, and release 1.1
-# made it a reset net the same way.
+# the reset tree in bank 0 runs long beside busy neighbours, and the new TAP
+# set and reset pins behind it made it a reset net in release 1.1.
 XTALK_BAD_BASE ?= $(FLOW_RESULTS)/6_final.odb
 XTALK_BAD_NET ?= net8258
 XTALK_BAD_DIR = build/crosstalk/bad
