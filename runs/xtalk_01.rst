@@ -6,7 +6,7 @@ Sign-off's timing carries no crosstalk term and it looks for no glitches. When t
 How it is measured
 ------------------
 
-*Delay.* One session a mode and corner: setup at SS and hold at FF in ``func``, ``bist``, ``shift`` and ``capture``, each with the corner's view libraries (less the platform's stand-in flop libraries and the second SIMPLE RVT release, as the hold report reads them), the mode's constraints, propagated clocks and the router's exact extraction of the routed wires. Every timed end is taken three times: plainly, with the router's coupling terms on, and with them off again. The coupling terms slow a late edge by the coupling capacitance of the neighbours whose timing windows meet it, at twice its value, and hasten an early edge the same way. The router's other sign-off factors (its 1.04 share on late data, clocks that follow the tree, port delays that grow) stay off, so the third pass must give back the plain slacks. It does to 0.0 ps at every end, and the session fails if it does not. The difference is therefore crosstalk alone. Recovery and removal checks count with setup and hold. The analysis fails where a slack with coupling is negative.
+*Delay.* One session a mode and corner: setup at SS and hold at FF in ``func``, ``bist``, ``shift`` and ``capture``, each with the corner's view libraries (less the platform's stand-in flop libraries and the second SIMPLE RVT release, as the hold report reads them), the mode's constraints, propagated clocks and the router's exact extraction of the routed wires. Every timed end is taken three times: plainly, with the router's coupling terms on, and with them off again. With a factor of two, the coupling terms slow a late edge by its net's share of coupled wire and by the neighbours whose timing windows meet it, and hasten an early edge by that share, its input slew and the gate. The router's other sign-off factors (its 1.04 share on late data, clocks that follow the tree, port delays that grow) stay off, so the third pass must give back the plain slacks. It does to 0.0 ps at every end, and the session fails if it does not. The difference is therefore crosstalk alone. Recovery and removal checks count with setup and hold. The analysis fails where a slack with coupling is negative.
 
 *Glitches.* The router's routed repair ends by reporting the nets that switching neighbours can throw. We run it with every cell and net kept, so it changes nothing, with exact extraction (its quick reading counts most couplings as ground) and with the coupling terms on, at SS and at FF. These sessions use the layout's own constraints, which leave ``test_mode`` and ``scan_en`` free. Each mode's case analysis holds the reset tree constant, and the router then takes those nets for quiet: with the ``func`` or ``shift`` constraints it flagged none of the six. The router reports, for each class of net, how many it flags and the worst one by name:
 
@@ -27,7 +27,7 @@ How it is measured
    * - clock-gate enables
      - no class of their own
 
-Its class of nets ahead of reset pins holds every net in the combinational fan-in of a set or reset pin, not only the last one. It gives no threshold, in its help or its messages. It flags a net when neighbours "could flip" it, which is its wording for reaching the load's switching point, and the lowest figure it named in these runs is 0.82 of the supply. A net under its threshold is not reported, so it is not judged.
+Only the first and the last but one of these classes occurred in these runs. The session reads the forms of the others too, and fails on a message of this family that it does not know. Its class of nets ahead of reset pins reaches further up the fan-in of a set or reset pin than the last net: the worst net below drives no such pin itself. It gives no threshold, in its help or its messages. It says that a flagged net could flip, and the lowest figure it named in these runs is 0.82 of the supply, so its threshold lies at or below that. A net under its threshold is not reported, so it is not judged.
 
 *Bound.* A flagged net fails when its peak reaches 0.5 of the supply, the input threshold of every cell library of the kit, where the load can take the glitch for a change of level. A net that the router flags without a figure counts as failing, since it says the net can flip its pin.
 
