@@ -48,7 +48,7 @@ help:
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make views       hand-off of the present release, with the pattern set, into build/eco/views"
 	@echo "make views-check LEF pins and timing models against the routed layout"
-	@echo "make signoff     release 1.3: release 1.1 rebuilt and signed off, its pattern set made and checked"
+	@echo "make signoff     release 2.0: the new layout signed off, its pattern set made and checked"
 	@echo "make release-1.1 release 1.1 alone: release 1.0 rebuilt, the ECO on it, its sign-off and checks"
 	@echo "make release-1.0 release 1.0 alone: its sign-off and checks"
 	@echo "make pattern-checks  STIL read-back and the replay of the pattern set on the routed netlist"
@@ -130,10 +130,10 @@ release-1.0: flow-final views-1.0
 # and scripts, the ECO on it, its whole sign-off and our checks on its layout
 release-1.1: flow-final views-1.0 eco-signoff
 
-# Hand-off of the present release: the ECO layout's views, the production
+# Hand-off of the present release: release 2.0's views, the production
 # patterns as STIL and the test description that names them
-views: eco-views $(STIL_FILE) $(ECO_TEST_DESCRIPTION)
-	@ls $(ECO_VIEW_DIR)
+views: v2-views $(STIL_FILE) $(V2_TEST_DESCRIPTION)
+	@ls $(V2_VIEW_DIR)
 
 # Our checks of the pattern set in the release run: the STIL read back and
 # the set replayed on the routed netlist, whole by parallel load and in part
@@ -152,11 +152,11 @@ pattern-checks: views
 	if [ -n "$$failed" ]; then echo "pattern checks failed:$$failed"; exit 1; fi; \
 	echo "pattern checks passed"
 
-# Release 1.3: release 1.1 rebuilt and signed off, and its production
-# patterns made, graded with the committed records of the BIST and serial
-# grades, written into the hand-off and checked
-signoff: flow-final views-1.0
+# Release 2.0: the new layout built from the sources and signed off, and
+# its production patterns made, graded with the committed records of the
+# BIST and serial grades, written into the hand-off and checked
+signoff: v2-final
 	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory v2-signoff || status=1; \
 	$(MAKE) --no-print-directory pattern-checks || status=1; \
 	exit $$status

@@ -64,6 +64,17 @@ v2-lef-match-bad: $(V2_VIEW_DIR)/tre_slice.lef
 
 .PHONY: v2-lef-match v2-lef-match-bad
 
+# Hold cells of the new layout by stage and cause. The HB delay cells are
+# barred but for hold repair, in every stage.
+V2_HOLD_VARS = HOLD_STAGES='place=$(V2_RESULTS)/3_place.odb tree=$(V2_RESULTS)/4_cts.odb \
+  global_route=$(V2_RESULTS)/5_1_grt.odb routed_repair=$(V2_RESULTS)/5_2_route.odb fill=$(V2_RESULTS)/6_final.odb' \
+  HOLD_LOGS='tree=$(V2_LOGS)/4_1_cts.log global_route=$(V2_LOGS)/5_1_grt.log \
+  routed_repair=$(V2_LOGS)/5_2_route_repair.log' HOLD_DELAY_POLICY='*:HB*xp67_ASAP7_75t_*' \
+  HOLD_SIGNOFF=$(V2_SIGNOFF_OUT) HOLD_OUT=$(V2_DIR)/hold
+
+v2-hold-report:
+	$(MAKE) --no-print-directory hold-report $(V2_HOLD_VARS)
+
 # Our own checks on the new layout: release 1.1's, the pin match and the
 # margin check. Every step runs, and the target fails at the end if any of
 # them failed.
@@ -88,6 +99,9 @@ v2-own-checks: v2-views
 		PARASITICS_FLOW_SPEF=$(V2_RESULTS)/6_final.spef PARASITICS_SIGNOFF_SPEF=$(V2_SIGNOFF_OUT)/parasitics/FF.spef \
 		PARASITICS_REPAIR_LOGS=$(V2_LOGS)/5_2_route_repair.log PARASITICS_OUT=$(V2_DIR)/hold_parasitics \
 		|| failed="$$failed hold-parasitics"; \
+	$(MAKE) --no-print-directory hold-report $(V2_HOLD_VARS) || failed="$$failed hold-report"; \
+	$(MAKE) --no-print-directory crosstalk XTALK_ODB=$(V2_RESULTS)/6_final.odb XTALK_OUT=$(V2_DIR)/crosstalk \
+		|| failed="$$failed crosstalk"; \
 	$(MAKE) --no-print-directory v2-equiv || failed="$$failed equivalence"; \
 	$(MAKE) --no-print-directory worst-paths WORST_PATHS_RUN=$(V2_SIGNOFF_OUT) \
 		WORST_PATHS_OUT=$(V2_DIR)/worst_paths.rst || failed="$$failed worst-paths"; \
@@ -101,4 +115,4 @@ v2-signoff: v2-final v2-views $(ECO_SRC)/tb.txt
 	$(MAKE) --no-print-directory v2-own-checks || status=1; \
 	exit $$status
 
-.PHONY: v2-own-checks v2-signoff
+.PHONY: v2-hold-report v2-own-checks v2-signoff
