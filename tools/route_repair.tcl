@@ -10,6 +10,9 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
+if { [info exists ::env(ROUTED_AIM_TCL)] && $::env(ROUTED_AIM_TCL) ne "" } {
+  source $::env(ROUTED_AIM_TCL)
+}
 
 report_worst_slack -min -digits 1
 log_cmd repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) -skip_hold -setup_margin $::env(ROUTED_SETUP_MARGIN) \
