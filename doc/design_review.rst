@@ -182,3 +182,43 @@ Release 1.3 grades the production test as the tester runs it: the chain-integrit
      - Memory BIST needs the core to hand over the macros, which it does only with its queues empty. With ``in_valid`` high and both ready inputs low in the chip, done never rises, and a grade made under other port levels would credit faults that the chip's test cannot see.
      - The test description and *tre_slice integration notes* state the port levels that the BIST step needs, and the grade applies exactly those. Its credit holds only under them.
      - ``bist-conditions`` and the grade's fault-free run (record atpg_02)
+
+Review of the hold and area recovery job (release 2.0)
+-------------------------------------------------------
+
+One reading of the job's order against the design, release 1.1's layout records and the sign-off command's manual, before it was filed. Each finding changed the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - high
+     - The hold-cell area, the pin match and our own checks were first asked for as goals of the sign-off configuration. A goal bounds only a figure of the sign-off run itself, so such goals could never be judged.
+     - Goals stand only on sign-off's own figures (``cell_area_um2``, ``power_mw``, ``setup_slack_func_SS_ns``, ``setup_slack_bist_SS_ns``) in ``signoff/tre_slice_v2.toml``. The pin match and release 1.1's checks are our own checks, which ``make signoff`` runs and which fail on a miss.
+     - release 2.0's clean-checkout ``make signoff`` (run full11) and its ``--release`` run (run rel6)
+   * - H2
+     - high
+     - A missed recovery target would have blocked the release for ever, since the ``--release`` run allows nothing open, even where the layout meets every limit of the specification.
+     - The release's gates are the goals above and every check of release 1.1. The recovery target (hold-cell area at most half of release 1.1's) is printed by ``make hold-report`` and listed where missed, without gating. A missed gate leaves 2.0 unmarked and release 1.3 current.
+     - README's target table and ``RELEASES.rst``
+   * - H3
+     - medium
+     - ``make hold-parasitics`` timed ``shift`` only and passed whenever it printed its figures, so release 1.1's layout passed with a 9.17 ps excess over its 6 ps repair margin.
+     - It times every mode in which hold is checked, reads the routed repair's margin from the layout's own record, and fails where the worst excess is larger.
+     - ``make hold-parasitics`` in run full11, and its failing run on release 1.1's layout (run hold_margin_01)
+   * - H4
+     - medium
+     - The router's six nets were named by names that the repair made up, which a new layout gives to other nets. The router reports glitches only over its own threshold, so no bound on every reset, clock, enable and macro-input net can be had from it.
+     - Nets are named by their driver and load pins. The glitch bound covers what the router reports, and the threshold and the nets that it does not report are stated as not judged. The router's commands stay in ``tools/``.
+     - runs xtalk_01 and xtalk_02
+   * - H5
+     - medium
+     - The eleven TAP registers with an asynchronous reset have no scan flop in the kit. A flow run from the sources would leave them off the chains, and the floorplan check would fail on them.
+     - A scan step of the new flow puts every register with an asynchronous set or reset behind a scan multiplexer on its chain, named so that the chain tracer and the floorplan check find it. Release 1.0's scripts are left as they are.
+     - the floorplan check and the chain trace of run full11, and the check's failing run without the step (run hold_04)

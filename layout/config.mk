@@ -18,11 +18,14 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/cts_finish.tcl
 export HOLD_CELLS           = HB*xp67_ASAP7_75t_*
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/hold_cells.tcl
 
-# Setup margin of every repair
-# Release 2.0's gate is 60 ps of setup at SS in sign-off, where the flow's
-# extraction reads a few ps worse, and a first layout at no margin ended at
-# 40 ps on the flow's extraction.
-export SETUP_SLACK_MARGIN  = 20
+# Setup margins
+# Release 2.0's gate is 60 ps of setup at SS in sign-off, and a first layout
+# at no margin ended at 40 ps on the flow's extraction. The margin is spent
+# on the routed wires, where the flow read 3 ps under sign-off on release
+# 1.1. Margins of 60 and 20 ps at the tree and global route cost up to
+# 130 um2 of cells and 0.1 mW over release 1.1's, and 5 ps kept both within
+# the release's gates.
+export SETUP_SLACK_MARGIN  = 5
 export ROUTED_SETUP_MARGIN = 70
 
 # Routed repair margin
@@ -45,3 +48,6 @@ export SCAN_REGROUP_GAP = 48
 # clocked up to this many ps after the launch leaf needs no hold cell
 export SCAN_REGROUP_LOOKAHEAD = 6
 export SCAN_REGROUP_SKEW      = 10
+
+# Scan ports at release 1.1's places, which the chains are stitched to
+export SCAN_PORT_REFERENCE = $(LAYOUT_DIR)/reference/release_1.1_pins.txt
