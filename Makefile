@@ -155,8 +155,12 @@ pattern-checks: views
 # Release 2.0: the new layout built from the sources and signed off, and
 # its production patterns made, graded with the committed records of the
 # BIST and serial grades, written into the hand-off and checked
-signoff: v2-final
-	@status=0; \
+# The pattern set and its checks run beside the sign-off run and our own
+# checks, each with its log, and the target fails if either failed.
+signoff: v2-final v2-views
+	@mkdir -p $(V2_DIR); status=0; \
+	$(MAKE) --no-print-directory pattern-checks > $(V2_DIR)/pattern_checks.log 2>&1 & patterns=$$!; \
 	$(MAKE) --no-print-directory v2-signoff || status=1; \
-	$(MAKE) --no-print-directory pattern-checks || status=1; \
+	wait $$patterns || { status=1; echo "pattern checks failed"; }; \
+	cat $(V2_DIR)/pattern_checks.log; \
 	exit $$status
