@@ -1,5 +1,7 @@
-# Scan flops in place of the synthesized ones, then scan multiplexers for
-# the registers that no scan flop of the kit can replace
+# The reset synchronizers' multiplexers as release 1.1 has them, scan flops
+# in place of the synthesized ones, then scan multiplexers for the registers
+# that no scan flop of the kit can replace
+source [file join [file dirname [info script]] reset_mux.tcl]
 source [file join $::env(LAYOUT_SCRIPTS) scan_swap.tcl]
 source [file join [file dirname [info script]] scan_mux.tcl]
 
