@@ -6,7 +6,7 @@ include $(LAYOUT_DIR)/../flow/config.mk
 LAYOUT_SCRIPTS ?= $(abspath $(LAYOUT_DIR)/../build/v2/src/flow)
 export LAYOUT_SCRIPTS
 export POST_FLOORPLAN_TCL    = $(LAYOUT_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/tap_gather.tcl
 export PRE_CTS_TCL           = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 
 # Clock tree
@@ -48,6 +48,10 @@ export SCAN_REGROUP_GAP = 48
 # clocked up to this many ps after the launch leaf needs no hold cell
 export SCAN_REGROUP_LOOKAHEAD = 6
 export SCAN_REGROUP_SKEW      = 10
+
+# TAP cells further than this from the TAP's median place, in um, join it
+# before the chains are stitched
+export TAP_GATHER = 30
 
 # Scan ports at release 1.1's places, which the chains are stitched to
 export SCAN_PORT_REFERENCE = $(LAYOUT_DIR)/reference/release_1.1_pins.txt
