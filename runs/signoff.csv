@@ -41,3 +41,24 @@ tre_slice-eco,setup_slack_ns,0.067784
 tre_slice-eco,synth_cells,48018
 tre_slice-eco,timed_endpoints,116345
 tre_slice-eco,wire_length_um,960299
+tre_slice-v2,bench_chain_cycles_per_release,3
+tre_slice-v2,bench_cycles,7302
+tre_slice-v2,bench_farahead_cycles_per_descriptor,1.929
+tre_slice-v2,bench_ingress_cycles_per_descriptor,1.626
+tre_slice-v2,bench_inorder_cycles_per_descriptor,1.001
+tre_slice-v2,bench_storm_end_ns,6802
+tre_slice-v2,bench_storm_start_ns,691
+tre_slice-v2,bench_stress_cycles_per_descriptor,2.034
+tre_slice-v2,cell_area_um2,9213.15
+tre_slice-v2,core_area_um2,38882.7
+tre_slice-v2,die_area_um2,40000
+tre_slice-v2,excepted_endpoints,88
+tre_slice-v2,exceptions,19
+tre_slice-v2,hold_slack_ns,0.012
+tre_slice-v2,max_delays_ns,1.25
+tre_slice-v2,period_ns,1.25
+tre_slice-v2,power_mw,69.7418
+tre_slice-v2,setup_slack_ns,0.082141
+tre_slice-v2,synth_cells,48018
+tre_slice-v2,timed_endpoints,116345
+tre_slice-v2,wire_length_um,916933
