@@ -21,12 +21,19 @@ include tools/netlist_bench.mk
 include scripts/worst_paths.mk
 include scripts/crosstalk.mk
 
-# Production patterns of the ECO layout: the pattern set is made from the
-# chain description, and the hand-off's STIL and test description from it
-ATPG_NETLIST := build/eco/views/tre_slice.v
-ATPG_TEST_DESCRIPTION := $(ECO_CHAIN_DESCRIPTION)
-STIL_FILE := $(ECO_VIEW_DIR)/tre_slice.stil
-RTL_REPLAY_DESCRIPTION := $(ECO_CHAIN_DESCRIPTION)
+# Production patterns of release 2.0's layout: the pattern set is made from
+# the chain description, and the hand-off's STIL and test description from it
+RELEASE_VIEWS := v2-views
+RELEASE_VIEW_DIR = $(V2_VIEW_DIR)
+RELEASE_VIEW_VARS = $(V2_VIEW_VARS)
+RELEASE_FINAL_DEF = $(V2_FINAL_DEF)
+RELEASE_ROUTED_NETLIST = $(V2_ROUTED_NETLIST)
+RELEASE_CHAIN_DESCRIPTION = $(V2_CHAIN_DESCRIPTION)
+RELEASE_TEST_DESCRIPTION = $(V2_TEST_DESCRIPTION)
+ATPG_NETLIST := $(RELEASE_VIEW_DIR)/tre_slice.v
+ATPG_TEST_DESCRIPTION := $(RELEASE_CHAIN_DESCRIPTION)
+STIL_FILE := $(RELEASE_VIEW_DIR)/tre_slice.stil
+RTL_REPLAY_DESCRIPTION := $(RELEASE_CHAIN_DESCRIPTION)
 include atpg/atpg.mk
 include atpg/stil.mk
 include atpg/serial.mk
@@ -46,7 +53,7 @@ help:
 	@echo "make flow-place  floorplan, scan and global placement into build/flow"
 	@echo "make equiv       placed netlist against the RTL"
 	@echo "make model       Murphi models (outside CI)"
-	@echo "make views       hand-off of the present release, with the pattern set, into build/eco/views"
+	@echo "make views       hand-off of the present release, with the pattern set, into build/v2/views"
 	@echo "make views-check LEF pins and timing models against the routed layout"
 	@echo "make signoff     release 2.0: the new layout signed off, its pattern set made and checked"
 	@echo "make release-1.1 release 1.1 alone: release 1.0 rebuilt, the ECO on it, its sign-off and checks"
@@ -132,8 +139,8 @@ release-1.1: flow-final views-1.0 eco-signoff
 
 # Hand-off of the present release: release 2.0's views, the production
 # patterns as STIL and the test description that names them
-views: v2-views $(STIL_FILE) $(V2_TEST_DESCRIPTION)
-	@ls $(V2_VIEW_DIR)
+views: $(RELEASE_VIEWS) $(STIL_FILE) $(RELEASE_TEST_DESCRIPTION)
+	@ls $(RELEASE_VIEW_DIR)
 
 # Our checks of the pattern set in the release run: the STIL read back and
 # the set replayed on the routed netlist, whole by parallel load and in part

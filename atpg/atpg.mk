@@ -1,8 +1,8 @@
 # Stuck-at pattern generation: engine, netlist model, local redundancy, pattern run and self-tests
 # Included by the top Makefile and run from the repository root.
 
-ATPG_NETLIST ?= build/eco/views/tre_slice.v
-ATPG_TEST_DESCRIPTION ?= build/eco/views/tre_slice_test.json
+ATPG_NETLIST ?= $(RELEASE_VIEW_DIR)/tre_slice.v
+ATPG_TEST_DESCRIPTION ?= $(RELEASE_CHAIN_DESCRIPTION)
 
 # Runs repeat exactly only at a fixed seed and thread count, so both are pinned here
 ATPG_SEED := 1

@@ -3,8 +3,8 @@
 # Included by the top Makefile after tools/tools.mk, tb/tb.mk and atpg/atpg.mk.
 
 BIST_GRADE_DIR ?= build/bist_grade
-BIST_GRADE_NETLIST ?= build/eco/flow/results/asap7/tre_slice/base/6_final.v
-BIST_GRADE_DESCRIPTION ?= build/eco/test/tre_slice_test.json
+BIST_GRADE_NETLIST ?= $(RELEASE_ROUTED_NETLIST)
+BIST_GRADE_DESCRIPTION ?= $(RELEASE_CHAIN_DESCRIPTION)
 BIST_GRADE_FAULTS ?= $(ATPG_FAULTS)
 BIST_GRADE_CPUS ?= 0-3
 BIST_GRADE_JOBS ?= 4

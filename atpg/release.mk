@@ -1,5 +1,5 @@
 # Production pattern set of the release: its report, STIL and test description in the hand-off
-# Included by the top Makefile after eco/eco.mk and atpg/atpg.mk.
+# Included by the top Makefile after layout/release.mk and atpg/atpg.mk.
 
 ATPG_REPORT_DIR := build/atpg/report
 ATPG_REPORT     := $(ATPG_REPORT_DIR)/report.json
@@ -26,7 +26,7 @@ $(ATPG_REPORT): $(ATPG_PATTERN_DIR)/status.txt $(STIL_FILE) $(ATPG_REPORT_DIR)/g
 		--clock $(ATPG_MODEL_DIR)/clock_faults.txt --patterns $(ATPG_PATTERN_DIR)/patterns.txt \
 		--stil $(STIL_FILE) --run-log $(ATPG_PATTERN_DIR)/run.log --groups $(ATPG_REPORT_DIR)/groups.json \
 		--shift-grade $(SERIAL_GRADE_RECORD) --netlist $(ATPG_NETLIST) \
-		--bist-grade $(BIST_GRADE_RECORD) --bist-netlist $(ECO_NETLIST) \
+		--bist-grade $(BIST_GRADE_RECORD) --bist-netlist $(RELEASE_ROUTED_NETLIST) \
 		--json $@ --text $(ATPG_REPORT_DIR)/report.txt
 	@cat $(ATPG_REPORT_DIR)/report.txt
 
@@ -35,13 +35,13 @@ atpg-report: $(ATPG_REPORT)
 # The routed netlist, which the pattern set is made from, and the hand-off
 # test description: the chains and the TAP, with the pattern set named. The
 # views' own make, run into the same folder, leaves both alone.
-ifneq ($(abspath $(VIEW_DIR)),$(abspath $(ECO_VIEW_DIR)))
-$(ATPG_NETLIST): $(ECO_FINAL_DEF)
-	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) $(ECO_VIEW_DIR)/tre_slice.v
+ifneq ($(abspath $(VIEW_DIR)),$(abspath $(RELEASE_VIEW_DIR)))
+$(ATPG_NETLIST): $(RELEASE_FINAL_DEF)
+	$(MAKE) --no-print-directory $(RELEASE_VIEW_VARS) $(RELEASE_VIEW_DIR)/tre_slice.v
 
-$(ECO_TEST_DESCRIPTION): $(ECO_CHAIN_DESCRIPTION) $(ATPG_REPORT) $(BIST_GRADE_RECORD) atpg/describe_patterns.py
+$(RELEASE_TEST_DESCRIPTION): $(RELEASE_CHAIN_DESCRIPTION) $(ATPG_REPORT) $(BIST_GRADE_RECORD) atpg/describe_patterns.py
 	@mkdir -p $(dir $@)
-	python3 atpg/describe_patterns.py $(ECO_CHAIN_DESCRIPTION) $(ATPG_REPORT) $(notdir $(STIL_FILE)) $@ \
+	python3 atpg/describe_patterns.py $(RELEASE_CHAIN_DESCRIPTION) $(ATPG_REPORT) $(notdir $(STIL_FILE)) $@ \
 		--bist-record $(BIST_GRADE_RECORD)
 endif
 

@@ -2,8 +2,8 @@
 # Included by the top Makefile and run from the repository root.
 
 ATPG_PATTERNS ?= build/atpg/patterns/patterns.txt
-ATPG_TEST_DESCRIPTION ?= build/eco/views/tre_slice_test.json
-ATPG_NETLIST ?= build/eco/views/tre_slice.v
+ATPG_TEST_DESCRIPTION ?= $(RELEASE_CHAIN_DESCRIPTION)
+ATPG_NETLIST ?= $(RELEASE_VIEW_DIR)/tre_slice.v
 STIL_FILE ?= build/atpg/stil/tre_slice.stil
 REPLAY_DATA ?= build/atpg/replay/data
 
