@@ -1,9 +1,9 @@
 # Scan patterns replayed on the release RTL and on one RTL mutant, in the four-state simulator (Poppy)
-# Included by the top Makefile after tb/tb.mk and eco/eco.mk.
+# Included by the top Makefile after tb/tb.mk, eco/eco.mk and layout/release.mk.
 
 RTL_REPLAY_DIR := build/atpg/rtl_replay
 RTL_REPLAY_PATTERNS ?= build/atpg/patterns/patterns.txt
-RTL_REPLAY_DESCRIPTION ?= $(ECO_TEST_DESCRIPTION)
+RTL_REPLAY_DESCRIPTION ?= $(RELEASE_CHAIN_DESCRIPTION)
 RTL_REPLAY_MODEL ?= build/atpg/model/model.txt
 RTL_REPLAY_MUTANT ?= tests/faults/bypass_bit118_test_mode.patch
 RTL_REPLAY_BENCH := tests/rtl_replay/rtl_replay_tb.sv
@@ -13,11 +13,11 @@ RTL_REPLAY_DEV_COUNT ?= 32
 RTL_REPLAY_FILLS ?= 0 1 random
 
 # The test description is only read here. Naming it as a prerequisite
-# would let make rebuild the ECO layout behind it.
+# would let make rebuild the release layout behind it.
 RTL_REPLAY_NEEDS = @for file in $(RTL_REPLAY_DESCRIPTION) $(1); do \
 	test -f $$file || { echo "missing $$file"; exit 1; }; done
 
-# Release 1.1 RTL and the mutant, as copies of our own
+# Release RTL (rtl/ with the ECO's RTL patch) and the mutant, as copies of our own
 $(RTL_REPLAY_DIR)/src/rtl.txt: $(SYNTH_RTL) eco/tap_reset_rtl.patch
 	rm -rf $(RTL_REPLAY_DIR)/src
 	mkdir -p $(RTL_REPLAY_DIR)/src
