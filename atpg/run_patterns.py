@@ -164,7 +164,7 @@ def main():
                         help="fault list to grade (default: the model's); the local redundancy step writes one")
     parser.add_argument("--bin-dir", type=pathlib.Path, default=ROOT / "build/atpg/bin")
     parser.add_argument("--test-description", type=pathlib.Path,
-                        default=ROOT / "build/eco/views/tre_slice_test.json")
+                        default=ROOT / "build/v2/test/tre_slice_test.json")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/atpg/run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=8)
