@@ -80,6 +80,88 @@ Bank 5 stays at its level, since one level up would leave 40 ps of setup into it
 
 *Reset multiplexers.* Synthesis of the patched RTL builds each reset synchronizer's test-mode multiplexer with a consensus term, through which the raw ``trst_n`` reaches the TAP's asynchronous resets past the synchronizer. A first full sign-off of the new layout failed its crossings check on it, and the timing models' ``tdo`` arc was 10 ns off. ``layout/reset_mux.tcl`` takes the term out (the same function, as release 1.1's multiplexer), and both checks pass.
 
+Before and after
+----------------
+
+``make hold-report`` on release 1.1's layout (run hold_03) and on release 2.0's final layout (``make v2-hold-report``, with release 2.0's sign-off run for the power), hold cells by stage and cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12 12
+
+   * - stage
+     - macro input
+     - scan hop
+     - chain port
+     - register
+     - data port
+     - total
+   * - tree, 1.1 / 2.0
+     - 1,283 / 129
+     - 319 / 353
+     - 78 / 33
+     - 46 / 35
+     - 409 / 140
+     - 2,135 / 690
+   * - global route, 1.1 / 2.0
+     - 674 / 7
+     - 640 / 658
+     - 23 / 12
+     - 78 / 229
+     - 83 / 96
+     - 1,498 / 1,002
+   * - routed repair, 1.1 / 2.0
+     - 0 / 14
+     - 215 / 539
+     - 0 / 4
+     - 9 / 42
+     - 1 / 6
+     - 225 / 605
+   * - ECO, 1.1
+     - 0
+     - 0
+     - 0
+     - 7
+     - 3
+     - 10
+   * - all, 1.1 / 2.0
+     - 1,957 / 150
+     - 1,174 / 1,550
+     - 101 / 49
+     - 140 / 306
+     - 496 / 242
+     - 3,868 / 2,297
+   * - area um2, 1.1 / 2.0
+     - 167.33 / 9.00
+     - 85.31 / 90.98
+     - 8.70 / 3.72
+     - 11.36 / 19.01
+     - 42.33 / 18.36
+     - 315.03 / 141.06
+
+::
+
+    FIGURE hold_cells 2297
+    FIGURE hold_cell_area_um2 141.06
+    FIGURE hold_cell_power_share_pct 0.09
+    FIGURE hold_barred_outside_policy 0
+    FIGURE hold_cell_area_target_um2 157.51 (half of release 1.1's 315.03 um2 in 3868 cells, run hold_03): met
+
+The census finds every stage's count equal to its log (690, 1,002 and 605), no hold cell taken out later, and no barred cell outside the policy: the hold cells are 2,291 HB cells (2,050 HB1, 93 HB2, 60 HB3, 88 HB4) and 6 BUF cells, and no HB cell serves anything but hold. The hold cells take 0.0616 mW, 0.09% of the block's 69.74 mW, against 0.122 mW in release 1.1. Worst hold at FF on sign-off's parasitics is 12.0 ps in every mode.
+
+The macro fix took the macro-input cells from 1,957 to 150. The data-port cells fell from 496 to 242 with the port budgets unchanged, for reasons this run did not isolate. The scan-hop cells did not fall: the whole-leaf groups cut the leaf changes, but the hops that remain join leaves that share little of their clock path, and the HB1 cell, the smallest delay cell, gives about 17 ps where many hops lack only a few. The cells that fixes added elsewhere: none for the macros (their ten clock buffers are release 1.0's), 11 scan multiplexers and one inverter for the TAP's asynchronous-reset registers, the same one lockup latch, and 631 clock-tree buffers against release 1.1's 705.
+
+The hold margin of the routed repair, 12 ps, stands against a worst excess of the flow's extraction over sign-off's of 5.55 ps on this layout (``make hold-parasitics``, every mode)::
+
+    FIGURE hold_model_excess_max_flow_extraction 5.55
+    FIGURE routed_hold_margin 12.00
+    HOLD PARASITICS PASS: worst excess 5.55 ps within the routed repair's margin of 12.00 ps
+
+What was not done
+-----------------
+
+The register-to-register paths between leaves were left to repair: the tree's leaves and skew targets were not set from the paths that need hold. The routed repair times hold on the router's extraction with a margin, not on parasitics made as sign-off makes them. Each fix's gain is read from whole layouts, which differ beyond the change, and was not measured alone.
+
 Attempts
 --------
 
