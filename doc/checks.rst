@@ -77,7 +77,7 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - release 1.1's layout, whose worst excess is above release 1.0's margin of 6 ps (``hold-parasitics-1.1-fails``, run hold_margin_01), and the same layout with repair logs written before the repair echoed its command line
    * - crosstalk
      - ``crosstalk``
-     - on a routed layout, setup at SS and hold at FF in every mode stay met once the router's coupling terms slow late edges and hasten early ones, and no net that the router flags ahead of a set or reset pin, a clock pin or a macro input peaks at half the supply or more. Nets under the router's own threshold, and clock-gate enables, are not judged (run xtalk_01). Release 2.0's ``make signoff`` runs it on the new layout after our own checks and prints its verdict without gating the release, since its delay bound fails there too (run xtalk_02)
+     - on a routed layout, setup at SS and hold at FF in every mode stay met once the router's coupling terms slow late edges and hasten early ones, and no net that the router flags ahead of a set or reset pin, a clock pin or a macro input peaks at half the supply or more. Nets under the router's own threshold, and clock-gate enables, are not judged (run xtalk_01). Release 2.0's ``make signoff`` runs it on the new layout after our own checks and prints its verdict without gating the release, since its delay bound fails there too (run xtalk_03)
      - release 1.0's layout with one flop's reset pin hung on a long reset-tree net (0.83 of the supply, ``crosstalk-bad``), and release 1.1's layout itself (-193.3 ps setup in ``func`` and 0.87 of the supply)
    * - pattern generator and fault simulator
      - ``atpg-test``

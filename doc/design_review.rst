@@ -216,7 +216,7 @@ One reading of the job's order against the design, release 1.1's layout records 
      - medium
      - The router's six nets were named by names that the repair made up, which a new layout gives to other nets. The router reports glitches only over its own threshold, so no bound on every reset, clock, enable and macro-input net can be had from it.
      - Nets are named by their driver and load pins. The glitch bound covers what the router reports, and the threshold and the nets that it does not report are stated as not judged. The router's commands stay in ``tools/``.
-     - runs xtalk_01 and xtalk_02
+     - runs xtalk_01 and xtalk_03
    * - H5
      - medium
      - The eleven TAP registers with an asynchronous reset have no scan flop in the kit. A flow run from the sources would leave them off the chains, and the floorplan check would fail on them.

@@ -108,7 +108,7 @@ v2-own-checks: v2-views
 
 # The crosstalk analysis of the new layout. Its delay bound fails on
 # release 1.1's layout and on this one, and no repair of the flow met it
-# within the release's gates (run xtalk_02), so it is run and reported here
+# within the release's gates (run xtalk_03), so it is run and reported here
 # but does not gate the release.
 v2-crosstalk:
 	$(MAKE) --no-print-directory crosstalk XTALK_ODB=$(V2_RESULTS)/6_final.odb XTALK_OUT=$(V2_DIR)/crosstalk

@@ -78,6 +78,14 @@ Bank 5 stays at its level, since one level up would leave 40 ps of setup into it
 
 *Scan ports and TAP.* Two changes keep the new layout's interface and chains as release 1.1's. The scan ports keep release 1.1's places (the stitcher reads them from the pin reference), and the TAP's registers are gathered to their median place before the chains are stitched: one placement pulled 14 bits of the DR shift register 68 um up the west edge, where no core cell may bridge chain 0's TCK part (49 of 134 TAP cells moved on the final layout).
 
+*Scan of the TAP's asynchronous-reset registers.* Release 1.1's ECO put the eleven TAP registers that clear at once under ``trst_n`` on chain 0 by hand, each behind a scan multiplexer, since no scan flop of the kit has a set or reset pin. A layout made from the sources does the same by a step of its own: ``layout/scan_mux.tcl`` puts an AO22 multiplexer named ``scan_mux_<n>`` in front of every flop with an asynchronous set or reset, the reset synchronizers' four flops aside, with one shared inverter of ``scan_en``, and ``layout/scan_scripts.patch`` lets copies of release 1.0's stitcher, chain tracer, scan-enable tree and floorplan check take the multiplexed flops as scan cells. Release 1.0's own scripts are unchanged::
+
+    Scan mux: 11 multiplexers added, 4 registers with set or reset kept: u_reset_sync_core.stage1$_DFF_PN0_, u_reset_sync_core.stage2$_DFF_PN0_, u_reset_sync_tck.stage1$_DFF_PN0_, u_reset_sync_tck.stage2$_DFF_PN0_
+    scan_cells_on_chains               12335 of 12335 all                    pass
+    other_registers                    0              0                      pass
+
+The floorplan check failed once without the step, on a placement of the same flow with release 1.0's swap alone, with the eleven TAP registers off the chains (``other_registers 11``, 12 of 32 items failing). On the final layout the eleven sit in chain 0's TCK part ahead of its one lockup latch, and our scan shift simulation passes on the routed netlist (16 chains, 770 to 771 cells).
+
 *Reset multiplexers.* Synthesis of the patched RTL builds each reset synchronizer's test-mode multiplexer with a consensus term, through which the raw ``trst_n`` reaches the TAP's asynchronous resets past the synchronizer. A first full sign-off of the new layout failed its crossings check on it, and the timing models' ``tdo`` arc was 10 ns off. ``layout/reset_mux.tcl`` takes the term out (the same function, as release 1.1's multiplexer), and both checks pass.
 
 Before and after
