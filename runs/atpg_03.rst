@@ -112,7 +112,19 @@ Checks
 
 The STIL file reads back into exactly ``patterns.txt``, and ``make atpg-untestable-check`` passes. The replay of the whole set on the routed netlist and of 18 patterns through the scan ports ran in run full11 (README). The replays on the RTL:
 
-RTLREPLAY
+``make rtl-replay rtl-replay-mutant`` replayed the set on the release RTL (``rtl/`` with the ECO's patch), with the chain cells mapped to its 12,335 register bits:
+
+=============================  ==========  ==========  ========  ========================
+RTL, functional inputs         compared    mismatches  unknown   result
+=============================  ==========  ==========  ========  ========================
+release, unknown               73,854,787  0           128,279   no mismatch
+release, filled with 0         73,854,787  0           0         pass
+release, filled with 1         73,854,787  0           0         pass
+release, filled at random      73,854,787  0           0         pass
+mutant (bank 1 bit 118)        73,854,787  1,186       128,279   caught in 1,174 patterns
+=============================  ==========  ==========  ========  ========================
+
+As in release 1.3, the unknowns of the first row come from four-state arithmetic on the unknown ``out_ready`` and ``free_ready``, and the filled runs leave none.
 
 Not run or not covered
 ----------------------

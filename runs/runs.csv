@@ -50,3 +50,7 @@ hold_margin_01,2026-12-21,7090789,hold margin check,,,0.008,,,,,make hold-parasi
 hold_03,2026-12-22,c72c92a,hold report,,,0.008,,,315.0,3868,release 1.1's layout from a fresh make release-1.1 (ECO sign-off PASS): census of the stage databases finds 3868 hold cells (2135 tree; 1498 global route; 225 routed repair; 10 ECO) of 3574 BUF and 294 HB; 315.03 um2; 0.122 mW or 0.17% of 70.15 mW at the sign-off workload; 1957 on macro inputs; 1174 scan hops; 101 chain ports; 140 register paths; 496 data ports; 295 barred HB cells outside the delay-cell policy; median slack without the hold cells 9.3 ps at macro inputs and 12.9 ps on scan hops against -33.3 ps at data ports; three spoiled databases refused
 xtalk_01,2026-12-22,1a8c1b2,crosstalk analysis,-0.193,,-0.0003,,,,,make crosstalk on release 1.1's routed layout: setup at SS and hold at FF in 4 modes with the router's coupling terms; WNS and hold are the coupled figures (plain +0.061 and +0.009); worst change 461 ps; func and bist setup and func/shift/capture hold fail; router flags 6 nets ahead of reset pins at SS (4 at FF) and names one (driver rebuffer8258/Y) at 0.87 of the supply against a bound of 0.5; release 1.0 flags none; make crosstalk-bad fails on the spoiled release-1.0 copy at 0.83
 xtalk_02,2026-12-22,1a8c1b2,crosstalk analysis,-0.240,,0.006,,,,,make crosstalk on release 2.0's first routed layout (build/v2); coupled figures (plain +0.071 and +0.013); worst change 386 ps; func and bist setup fail with coupling; hold passes in every mode; the router flags no net ahead of reset pins at SS or FF
+hold_04,2026-12-22,c85a631,hold recovery,0.082,0.000,0.012,,0,141.1,2297,release 2.0's new layout in the working build: macro clocks planned from both setup sides (macro-input hold cells 1957 to 150); chains regrouped by whole leaves ordered by shared clock path (2203 leaf changes against 3042); HB cells barred but for each hold repair in every stage; routed hold margin 12 ps against a measured worst excess of 5.55 ps; 2297 hold cells and 141.1 um2 against 3868 and 315.0 (target of half met); 0.09% of power; SIGNOFF PASS with --record: cell area 9213.1 um2; 69.74 mW; setup +0.082 ns
+xtalk_03,2026-12-22,c85a631,crosstalk analysis,-0.173,,0.005,,,,,make v2-crosstalk on release 2.0's final layout: setup with coupling -173.3 ps in func and -170.5 ps in bist (fails; 75.8 ps plainly; worst change 397.9 ps); hold with coupling +5.4 ps; no reset; clock; enable or macro-input net flagged; repairs with the crosstalk terms tried in every stage (10190 um2; +24 ps) and in the routed repair alone (-477 ps); neither taken
+atpg_03,2026-12-22,f7493ac,stuck-at patterns and production test grades,,,,,,,,release 2.0's routed netlist: 6072 patterns (46.9 ms); serial grade 1485 scan-path faults more; BIST grade 4256 of 4316 under both read models; scan test 97.02% and production test 98.47% (estimate) collapsed test coverage; 0.07 points under release 1.3's; BIST cross-check 120 agree and its bad case refused; RTL replay clean and the bypass-bit mutant caught in 1174 patterns; capture and serial forced-fault checks not run to a verdict
+ci11,2026-12-22,f7493ac,CI dry run,,,,,,,,.ci/run on a clean clone of the release-2.0 commit with an empty HOME beside run full11: make test passes in 12 min; the generator's; SAT; circuit and STIL self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
