@@ -1,12 +1,12 @@
 tre_slice integration notes
 ===========================
 
-The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Its figures come from the routed layout of run full6, the clean-checkout sign-off of release 1.0, unless they name another run, and each names the corner at which it was measured. Release 1.1 is an ECO on that layout that changes only the TAP's reset (run eco_01): its clock pins, port registers, grid and chains are release 1.0's, and its own checks and sign-off repeat the figures below unless this page says otherwise.
+The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Its figures come from the routed layout of run full6, the clean-checkout sign-off of release 1.0, unless they name another run, and each names the corner at which it was measured. Release 1.1 is an ECO on that layout that changes only the TAP's reset (run eco_01): its clock pins, port registers, grid and chains are release 1.0's, and its own checks and sign-off repeat the figures below unless this page says otherwise. Release 2.0 is a new layout of release 1.1's design with release 1.1's pins and outline (``make v2-lef-match``, run full11). Its production test figures below are its own; its clock insertion delays and port budget origins were not taken into this page, and ``make views-figures`` with release 2.0's views gives them, so the top should read them from release 2.0's timing models rather than from the tables below.
 
 Views
 -----
 
-``make views`` writes the hand-off of the present release into ``build/eco/views``: the views of the ECO's layout, the production pattern set as STIL and the test description that names it. ``make views-1.0`` writes release 1.0's views into ``build/views``, and ``make views-check`` holds the LEF and the timing models against the layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
+``make views`` writes the hand-off of the present release into ``build/v2/views``: the views of release 2.0's layout, the production pattern set as STIL and the test description that names it. ``make views-1.0`` writes release 1.0's views into ``build/views``, and ``make views-check`` holds the LEF and the timing models against the layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ Production test
 
 The slice is tested by full scan and by memory BIST through the TAP. Both are described for the tester in ``tre_slice_test.json``, which ``make views`` writes from the chains as the routed layout wires them, and the scan patterns are in ``tre_slice.stil``, which the test description names with its pattern count, checksum and tester time. From release 1.3 the test description also gives the production test's steps with their tester times, its coverage with and without the BIST credit, what it leaves uncovered, and the port levels that the BIST step needs (``production_test`` and ``tap.bist.conditions``). The netlist simulations of scan shift, scan capture and BIST read their chains and TAP instructions from the test description, and the pattern replay reads the STIL file, so what is handed over is what they proved.
 
-A part is tested in this order, with the tester times of release 1.3's pattern set (record atpg_02) at the 100 MHz shift clock and a 50 MHz ``tck``:
+A part is tested in this order, with the tester times of release 2.0's pattern set (record atpg_03) at the 100 MHz shift clock and a 50 MHz ``tck``:
 
 .. list-table::
    :header-rows: 1
@@ -221,13 +221,13 @@ A part is tested in this order, with the tester times of release 1.3's pattern s
      - what it screens
    * - chain integrity
      - 2
-     - 1,557
-     - 15.6 us
+     - 1,551
+     - 15.5 us
      - every chain's shift path, the scan-enable tree, the lockup latch and the scan ports
    * - stuck-at scan patterns
-     - 6,308
-     - 4,889,474
-     - 48.9 ms
+     - 6,070
+     - 4,686,811
+     - 46.9 ms
      - the logic between the chains, and over the tester's shift the scan-enable pins of the scan cells (below)
    * - memory BIST through the TAP
      - 1 run
@@ -235,12 +235,12 @@ A part is tested in this order, with the tester times of release 1.3's pattern s
      - 5.0 us
      - all ten SRAM macros and their pins, March C- (see Memory BIST)
 
-The two scan steps are one STIL file and one tester run. The integrity patterns come first, each load overlaps the unload of the pattern before, and one last unload ends the set. The scan figures count 9 cycles of ``test_setup``, a 774-cycle load for each pattern, one capture cycle for each stuck-at pattern and the final unload. The BIST figure counts the whole TAP sequence of the table under Memory BIST, from the resets to the poll that reads done, 3,408 core cycles at 800 MHz after the start.
+The two scan steps are one STIL file and one tester run. The integrity patterns come first, each load overlaps the unload of the pattern before, and one last unload ends the set. The scan figures count 9 cycles of ``test_setup``, a 771-cycle load for each pattern, one capture cycle for each stuck-at pattern and the final unload. The BIST figure counts the whole TAP sequence of the table under Memory BIST, from the resets to the poll that reads done, 3,408 core cycles at 800 MHz after the start.
 
 Coverage
 ~~~~~~~~
 
-The faults are single stuck-at faults on every pin of every logic cell and macro and on the ports of the routed netlist, 518,410 in all and 328,944 after collapsing. Test coverage leaves out only the faults that no test can detect under the test constants: unused, tied, blocked by a tie, and proved redundant. Faults that only the unknown functional inputs or the unstrobed outputs hide stay in the denominator. The figures come from record atpg_02, collapsed:
+The faults are single stuck-at faults on every pin of every logic cell and macro and on the ports of the routed netlist, 510,268 in all and 328,112 after collapsing in release 2.0. Test coverage leaves out only the faults that no test can detect under the test constants: unused, tied, blocked by a tie, and proved redundant. Faults that only the unknown functional inputs or the unstrobed outputs hide stay in the denominator. The figures come from record atpg_03, collapsed, with release 1.3's of record atpg_02 in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +251,12 @@ The faults are single stuck-at faults on every pin of every logic cell and macro
      - fault coverage
      - against the 98% bar
    * - scan test: chain integrity and the scan patterns, with the faults that the tester's shift shows
-     - 97.09%
-     - 87.10%
+     - 97.02% (97.09%)
+     - 86.88% (87.10%)
      - not met
    * - production test: the scan test and memory BIST, an estimate
-     - 98.54%
-     - 88.40%
+     - 98.47% (98.54%)
+     - 88.18% (88.40%)
      - met (judged here)
 
 The 98% production bar is judged on the production test. Its memory BIST credit is an estimate, because it rests on the macros' simulation models, which are not characterized. The BIST credit holds only under the port conditions of Memory BIST below.
@@ -358,7 +358,7 @@ Scan patterns
 
 The stuck-at patterns assume the slice in the chip, so only the west-edge test ports are tester pins: ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``scan_clk``, ``tck``, ``tms``, ``tdi`` and ``trst_n``. The chip holds ``rst_n`` high in test, and the tester holds ``trst_n`` high. The functional inputs are unknown and the functional outputs are not strobed, since the parser, the core and the buffer manager drive and read them. The macros take no part in capture, and their read data are unknown wherever a fault lets them past the bypass. Every unload bit that one of these unknowns can reach is masked (X in the STIL), and the rest are strobed.
 
-The STIL file holds the signals and their groups, the shift and capture timing (one 10 ns cycle, inputs set at 0 ns, outputs strobed at 4 ns, the clocks pulsed between 5 and 9 ns), the 16 chains in shift order with each cell's inversion, the ``test_setup``, ``load_unload`` and ``capture`` procedures, and the patterns with their loads, the ``tms`` and ``tdi`` values of each capture, and the expected unloads with their masks. In release 1.3 the set has 6,310 patterns (2 chain-integrity, 2,193 random and 4,115 deterministic) and masks 1,061,325 of 77,833,850 unload bits.
+The STIL file holds the signals and their groups, the shift and capture timing (one 10 ns cycle, inputs set at 0 ns, outputs strobed at 4 ns, the clocks pulsed between 5 and 9 ns), the 16 chains in shift order with each cell's inversion, the ``test_setup``, ``load_unload`` and ``capture`` procedures, and the patterns with their loads, the ``tms`` and ``tdi`` values of each capture, and the expected unloads with their masks. In release 2.0 the set has 6,072 patterns (2 chain-integrity, 1,686 random and 4,384 deterministic) and masks 1,043,333 of 74,898,120 unload bits.
 
 A scan cell whose scan-enable pin is stuck at 0 takes its functional data during the shift, which the integrity patterns leave unknown. Over the ATPG patterns the chain state is known, so the tester's shift detects most of these faults, and the serial grade of the patterns in the tester's order credits them (record atpg_02).
 
