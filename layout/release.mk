@@ -90,7 +90,8 @@ v2-own-checks: v2-views
 	$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$(V2_ROUTED_NETLIST) TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) \
 		SCAN_CAPTURE_DIR=$(V2_DIR)/scan_capture || failed="$$failed scan-capture"; \
 	$(MAKE) --no-print-directory ir IR_DEF=$(V2_FINAL_DEF) IR_SPEF=$(V2_RESULTS)/6_final.spef \
-		IR_NETLIST=$(V2_ROUTED_NETLIST) IR_OUT=$(V2_DIR)/ir TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) || failed="$$failed ir"; \
+		IR_SOURCES=$(V2_WORK)/power_sources.toml IR_NETLIST=$(V2_ROUTED_NETLIST) IR_OUT=$(V2_DIR)/ir \
+		TEST_DESCRIPTION=$(V2_CHAIN_DESCRIPTION) || failed="$$failed ir"; \
 	tclsh scripts/slvt_share.tcl $(V2_ROUTED_NETLIST) || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory v2-floorplan-check V2_CHECK_DEF=$(V2_FINAL_DEF) || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory v2-views-check || failed="$$failed views"; \
