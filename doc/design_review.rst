@@ -201,7 +201,7 @@ One reading of the job's order against the design, release 1.1's layout records 
      - high
      - The hold-cell area, the pin match and our own checks were first asked for as goals of the sign-off configuration. A goal bounds only a figure of the sign-off run itself, so such goals could never be judged.
      - Goals stand only on sign-off's own figures (``cell_area_um2``, ``power_mw``, ``setup_slack_func_SS_ns``, ``setup_slack_bist_SS_ns``) in ``signoff/tre_slice_v2.toml``. The pin match and release 1.1's checks are our own checks, which ``make signoff`` runs and which fail on a miss.
-     - release 2.0's clean-checkout ``make signoff`` (run full11) and its ``--release`` run (run rel6)
+     - release 2.0's clean-checkout ``make signoff`` (run full12) and its ``--release`` run (run rel6)
    * - H2
      - high
      - A missed recovery target would have blocked the release for ever, since the ``--release`` run allows nothing open, even where the layout meets every limit of the specification.
@@ -211,7 +211,7 @@ One reading of the job's order against the design, release 1.1's layout records 
      - medium
      - ``make hold-parasitics`` timed ``shift`` only and passed whenever it printed its figures, so release 1.1's layout passed with a 9.17 ps excess over its 6 ps repair margin.
      - It times every mode in which hold is checked, reads the routed repair's margin from the layout's own record, and fails where the worst excess is larger.
-     - ``make hold-parasitics`` in run full11, and its failing run on release 1.1's layout (run hold_margin_01)
+     - ``make hold-parasitics`` in run full12, and its failing run on release 1.1's layout (run hold_margin_01)
    * - H4
      - medium
      - The router's six nets were named by names that the repair made up, which a new layout gives to other nets. The router reports glitches only over its own threshold, so no bound on every reset, clock, enable and macro-input net can be had from it.
@@ -221,4 +221,4 @@ One reading of the job's order against the design, release 1.1's layout records 
      - medium
      - The eleven TAP registers with an asynchronous reset have no scan flop in the kit. A flow run from the sources would leave them off the chains, and the floorplan check would fail on them.
      - A scan step of the new flow puts every register with an asynchronous set or reset behind a scan multiplexer on its chain, named so that the chain tracer and the floorplan check find it. Release 1.0's scripts are left as they are.
-     - the floorplan check and the chain trace of run full11, and the check's failing run without the step (run hold_04)
+     - the floorplan check and the chain trace of run full12, and the check's failing run without the step (run hold_04)

@@ -1,7 +1,7 @@
 tre_slice integration notes
 ===========================
 
-The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Its figures come from the routed layout of run full6, the clean-checkout sign-off of release 1.0, unless they name another run, and each names the corner at which it was measured. Release 1.1 is an ECO on that layout that changes only the TAP's reset (run eco_01): its clock pins, port registers, grid and chains are release 1.0's, and its own checks and sign-off repeat the figures below unless this page says otherwise. Release 2.0 is a new layout of release 1.1's design with release 1.1's pins and outline (``make v2-lef-match``, run full11). Its production test figures below are its own; its clock insertion delays and port budget origins were not taken into this page, and ``make views-figures`` with release 2.0's views gives them, so the top should read them from release 2.0's timing models rather than from the tables below.
+The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Its figures come from the routed layout of run full6, the clean-checkout sign-off of release 1.0, unless they name another run, and each names the corner at which it was measured. Release 1.1 is an ECO on that layout that changes only the TAP's reset (run eco_01): its clock pins, port registers, grid and chains are release 1.0's, and its own checks and sign-off repeat the figures below unless this page says otherwise. Release 2.0 is a new layout of release 1.1's design with release 1.1's pins and outline (``make v2-lef-match``, run full12). Its production test figures below are its own; its clock insertion delays and port budget origins were not taken into this page, and ``make views-figures`` with release 2.0's views gives them, so the top should read them from release 2.0's timing models rather than from the tables below.
 
 Views
 -----

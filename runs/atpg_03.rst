@@ -1,7 +1,7 @@
 atpg_03: production test of release 2.0 on its own routed netlist
 =================================================================
 
-Release 2.0 is a new layout of release 1.1's design, so its production test is made again on the new routed netlist, with release 1.3's generator, limits and grading rules unchanged. The pattern set, the STIL file, the report, the hand-off test description, the replays, the untestable check and both grades read release 2.0's views and chain description through the release variables of the Makefile's ATPG block, and the STIL file and the test description go into ``build/v2/views``. Every figure below comes from the working build of the frozen flow (commit c85a631, DEF sha256 ``d4099bee6a6d4b9e…``), whose routed netlist ``6_final.v`` has sha256 ``0337e1ff6fdfa043…``, view netlist ``56f26a327387625e…`` and chain description ``27bb706969d833b9…``. Run full11 made the same set again from a clean checkout (below).
+Release 2.0 is a new layout of release 1.1's design, so its production test is made again on the new routed netlist, with release 1.3's generator, limits and grading rules unchanged. The pattern set, the STIL file, the report, the hand-off test description, the replays, the untestable check and both grades read release 2.0's views and chain description through the release variables of the Makefile's ATPG block, and the STIL file and the test description go into ``build/v2/views``. Every figure below comes from the working build of the frozen flow (commit c85a631, DEF sha256 ``d4099bee6a6d4b9e…``), whose routed netlist ``6_final.v`` has sha256 ``0337e1ff6fdfa043…``, view netlist ``56f26a327387625e…`` and chain description ``27bb706969d833b9…``. Run full12 made the same set again from a clean checkout (below).
 
 Fault list
 ----------
@@ -110,7 +110,7 @@ The 0.07-point fall comes from these moves: fewer detected faults on the cells t
 Checks
 ------
 
-The STIL file reads back into exactly ``patterns.txt``, and ``make atpg-untestable-check`` passes. The replay of the whole set on the routed netlist and of 18 patterns through the scan ports ran in run full11 (README). The replays on the RTL:
+The STIL file reads back into exactly ``patterns.txt``, and ``make atpg-untestable-check`` passes. The replay of the whole set on the routed netlist and of 18 patterns through the scan ports ran in run full12 (README). The replays on the RTL:
 
 ``make rtl-replay rtl-replay-mutant`` replayed the set on the release RTL (``rtl/`` with the ECO's patch), with the chain cells mapped to its 12,335 register bits:
 

@@ -72,7 +72,7 @@ Bank 5 stays at its level, since one level up would leave 40 ps of setup into it
 
 *Scan hops.* Release 1.0 regrouped its chains in stretches of 32 cells, and every stretch that ended inside a leaf left a leaf change behind it (3,042 changes). Every hop with a hold cell joins two leaves: the capture leaf's late derate and the launch leaf's early derate act on the clock path that the two leaves do not share, and behind a clock gate that path is longest. ``layout/scan_regroup.tcl`` now keeps each leaf's cells on a chain together, as a group for each pass of the old chain through the leaf, orders the groups along the old chain, and takes each next group from the six ahead by the hop length, the groups skipped, the capture leaf's lateness and the clock path that the two leaves do not share. A chain whose groups would need a hop past the 55 um bridging limit takes its groups in the old order. On the final layout the chains change leaf 2,203 times, against 8,025 as stitched, with no chain kept in its old order and the longest hop 54.3 um.
 
-*Delay cells.* Release 1.0's routed repair ran without the flow's barred list and placed 284 HB cells that the other stages could not. Allowing the HB cells everywhere (first layout of this run) made port buffers, rebuffers and slew buffers of them at placement, whose weak drive left setup 416 ps short at the tree. The barred list is now release 1.0's in every stage, and each hold repair lifts it for the HB cells alone: the tree's and global routing's through ``layout/hold_cells.tcl``, which runs setup repair and then hold repair in calls of their own, and the routed repair (``tools/route_repair.tcl``) in a hold pass of its own that adds no other buffer. The HB cells' slew and drive are judged by sign-off's electrical check, their pin access by its DRC and LVS, on this layout (run full11).
+*Delay cells.* Release 1.0's routed repair ran without the flow's barred list and placed 284 HB cells that the other stages could not. Allowing the HB cells everywhere (first layout of this run) made port buffers, rebuffers and slew buffers of them at placement, whose weak drive left setup 416 ps short at the tree. The barred list is now release 1.0's in every stage, and each hold repair lifts it for the HB cells alone: the tree's and global routing's through ``layout/hold_cells.tcl``, which runs setup repair and then hold repair in calls of their own, and the routed repair (``tools/route_repair.tcl``) in a hold pass of its own that adds no other buffer. The HB cells' slew and drive are judged by sign-off's electrical check, their pin access by its DRC and LVS, on this layout (run full12).
 
 *Routed repair margin.* The flow's extraction read hold up to 9.17 ps better than sign-off's on release 1.1's layout, against its 6 ps routed margin (run hold_margin_01). The routed repair now pads hold to 12 ps, and ``make hold-parasitics`` judges that margin against the excess measured on the same layout in every mode, as part of ``make signoff``.
 

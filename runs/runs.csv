@@ -54,3 +54,4 @@ hold_04,2026-12-22,c85a631,hold recovery,0.082,0.000,0.012,,0,141.1,2297,release
 xtalk_03,2026-12-22,c85a631,crosstalk analysis,-0.173,,0.005,,,,,make v2-crosstalk on release 2.0's final layout: setup with coupling -173.3 ps in func and -170.5 ps in bist (fails; 75.8 ps plainly; worst change 397.9 ps); hold with coupling +5.4 ps; no reset; clock; enable or macro-input net flagged; repairs with the crosstalk terms tried in every stage (10190 um2; +24 ps) and in the routed repair alone (-477 ps); neither taken
 atpg_03,2026-12-22,f7493ac,stuck-at patterns and production test grades,,,,,,,,release 2.0's routed netlist: 6072 patterns (46.9 ms); serial grade 1485 scan-path faults more; BIST grade 4256 of 4316 under both read models; scan test 97.02% and production test 98.47% (estimate) collapsed test coverage; 0.07 points under release 1.3's; BIST cross-check 120 agree and its bad case refused; RTL replay clean and the bypass-bit mutant caught in 1174 patterns; capture and serial forced-fault checks not run to a verdict
 ci11,2026-12-22,f7493ac,CI dry run,,,,,,,,.ci/run on a clean clone of the release-2.0 commit with an empty HOME beside run full11: make test passes in 12 min; the generator's; SAT; circuit and STIL self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
+full11,2026-12-22,f7493ac,sign-off,0.082,0.000,0.012,,0,9213.1,60451,make signoff of release 2.0 from a clean checkout with build/ empty: DEF identical to the working build's (d4099bee); SIGNOFF PASS with 30 checks passed (record included); own checks failed on one: the IR check read release 1.0's bump file; which a clean release-2.0 build does not make (fixed in 3bf8f07); every other own check passed; stopped before its pattern checks ended

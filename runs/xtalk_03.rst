@@ -1,7 +1,7 @@
 xtalk_03: crosstalk on release 2.0's layout, and the repairs tried against it
 ============================================================================
 
-``make crosstalk`` (method, threshold and bounds in run xtalk_01) ran on release 2.0's final layout as ``make v2-crosstalk`` in the working build, the layout that run full11 rebuilt byte for byte. The router's own lines of the sessions are in the tools folder's crosstalk log excerpt.
+``make crosstalk`` (method, threshold and bounds in run xtalk_01) ran on release 2.0's final layout as ``make v2-crosstalk`` in the working build, the layout that run full12 rebuilt byte for byte. The router's own lines of the sessions are in the tools folder's crosstalk log excerpt.
 
 Results
 -------
