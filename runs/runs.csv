@@ -55,3 +55,4 @@ xtalk_03,2026-12-22,c85a631,crosstalk analysis,-0.173,,0.005,,,,,make v2-crossta
 atpg_03,2026-12-22,f7493ac,stuck-at patterns and production test grades,,,,,,,,release 2.0's routed netlist: 6072 patterns (46.9 ms); serial grade 1485 scan-path faults more; BIST grade 4256 of 4316 under both read models; scan test 97.02% and production test 98.47% (estimate) collapsed test coverage; 0.07 points under release 1.3's; BIST cross-check 120 agree and its bad case refused; RTL replay clean and the bypass-bit mutant caught in 1174 patterns; capture and serial forced-fault checks not run to a verdict
 ci11,2026-12-22,f7493ac,CI dry run,,,,,,,,.ci/run on a clean clone of the release-2.0 commit with an empty HOME beside run full11: make test passes in 12 min; the generator's; SAT; circuit and STIL self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
 full11,2026-12-22,f7493ac,sign-off,0.082,0.000,0.012,,0,9213.1,60451,make signoff of release 2.0 from a clean checkout with build/ empty: DEF identical to the working build's (d4099bee); SIGNOFF PASS with 30 checks passed (record included); own checks failed on one: the IR check read release 1.0's bump file; which a clean release-2.0 build does not make (fixed in 3bf8f07); every other own check passed; stopped before its pattern checks ended
+full12,2026-12-22,3bf8f07,sign-off,0.082,0.000,0.012,,0,9213.1,60451,make signoff of release 2.0 from a clean checkout with build/ empty: DEF identical to the working build's (d4099bee); SIGNOFF PASS with 30 checks passed (record included); own checks pass: tap_reset; reset X; BIST through the TAP 3992 cycles; scan shift 770 to 771; capture 0 mismatches; IR 1.06%; SLVT 2.8%; floorplan; views within 0.82 ps; pins and outline as release 1.1's; hold margin 5.55 within 12 ps; hold cells 2297 (target met); equivalence; pattern set byte for byte atpg_03's; both grade records accepted; replay of 6072 patterns and 18 serially with 0 mismatches; crosstalk reported failing setup (not a gate); 44 min
