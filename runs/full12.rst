@@ -80,6 +80,8 @@ The pattern set is byte for byte that of record atpg_03 (``patterns.txt`` ``8441
     replay serial: patterns 18 failed 0 compared 219717 mismatches 0 unknown 0 masked_known 0 load_errors 0, 8 s, 444 ms a pattern
     pattern checks passed
 
+The release run rel6 (``signoff run signoff/tre_slice_v2.toml --release --out build/signoff/rel6``) on the same build ended in ``SIGNOFF PASS tre_slice-v2: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` in 18 minutes, with nothing open. Its first attempt, beside this run's pattern replay and crosstalk sessions, was stopped by the kernel for lack of memory and was run again alone.
+
 Worst paths
 -----------
 
