@@ -57,3 +57,4 @@ ci11,2026-12-22,f7493ac,CI dry run,,,,,,,,.ci/run on a clean clone of the releas
 full11,2026-12-22,f7493ac,sign-off,0.082,0.000,0.012,,0,9213.1,60451,make signoff of release 2.0 from a clean checkout with build/ empty: DEF identical to the working build's (d4099bee); SIGNOFF PASS with 30 checks passed (record included); own checks failed on one: the IR check read release 1.0's bump file; which a clean release-2.0 build does not make (fixed in 3bf8f07); every other own check passed; stopped before its pattern checks ended
 full12,2026-12-22,3bf8f07,sign-off,0.082,0.000,0.012,,0,9213.1,60451,make signoff of release 2.0 from a clean checkout with build/ empty: DEF identical to the working build's (d4099bee); SIGNOFF PASS with 30 checks passed (record included); own checks pass: tap_reset; reset X; BIST through the TAP 3992 cycles; scan shift 770 to 771; capture 0 mismatches; IR 1.06%; SLVT 2.8%; floorplan; views within 0.82 ps; pins and outline as release 1.1's; hold margin 5.55 within 12 ps; hold cells 2297 (target met); equivalence; pattern set byte for byte atpg_03's; both grade records accepted; replay of 6072 patterns and 18 serially with 0 mismatches; crosstalk reported failing setup (not a gate); 44 min
 rel6,2026-12-22,3bf8f07,sign-off --release,0.082,0.000,0.012,,0,9213.1,60451,signoff run signoff/tre_slice_v2.toml --release on the build of full12: SIGNOFF PASS with 30 checks passed; nothing open; 18 min; a first attempt beside full12's pattern replay and crosstalk sessions was stopped by the kernel for lack of memory
+ci12,2026-12-22,5a01821,CI dry run,,,,,,,,.ci/run on a clean clone of the release-2.0 commit with an empty HOME on an otherwise idle machine: make test passes in 6 min; the self-tests pass and their wrong-answer cases fail; placed netlist equivalent; floorplan check passes
