@@ -4,7 +4,9 @@
 VIEW_DIR     ?= $(FLOW_ROOT)/build/views
 VIEW_DEF     ?= $(FLOW_RESULTS)/6_final.def
 VIEW_GDS     ?= $(FLOW_RESULTS)/6_final.gds
-VIEW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
+# Mode constraints are constraints/MODE$(VIEW_SDC_SUFFIX).sdc (_v22 for release 2.2)
+VIEW_SDC_SUFFIX ?=
+VIEW_SDC     ?= $(FLOW_ROOT)/constraints/func$(VIEW_SDC_SUFFIX).sdc
 VIEW_LIB_DIR  = $(FLOW_PLATFORM)/lib/NLDM
 VIEW_MACROS   = fakeram_256x64 fakeram_256x128
 view_libs     = $(foreach vt,RVT LVT SLVT,$(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)) \
@@ -30,7 +32,7 @@ $(VIEW_DIR)/tre_slice_%.lib $(VIEW_DIR)/tre_slice_%.spef: $(VIEW_DEF) $(FLOW_ROO
 $(VIEW_DIR)/tre_slice.lef $(VIEW_DIR)/tre_slice.v: $(VIEW_DIR)/tre_slice_slow.lib ;
 
 # Constraints of each mode as read on the routed block, one mode a session
-$(VIEW_DIR)/tre_slice_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(VIEW_DIR)/tre_slice_slow.spef \
+$(VIEW_DIR)/tre_slice_%.sdc: $(FLOW_ROOT)/constraints/%$(VIEW_SDC_SUFFIX).sdc $(VIEW_DIR)/tre_slice_slow.spef \
   $(FLOW_ROOT)/flow/views_sdc.tcl $(VIEW_SHARED_SDC)
 	$(VIEW_SESSION) VIEW_LIBS='$(call view_libs,SS)' VIEW_SPEF=$(VIEW_DIR)/tre_slice_slow.spef \
 	VIEW_MODE_SDC=$< VIEW_OUT=$@ \
@@ -104,15 +106,15 @@ views-check-bad: $(VIEW_DIR)/tre_slice.lef $(VIEW_DIR)/tre_slice_slow.lib $(VIEW
 # Clock insertion delay and port budget origins of the routed block at each
 # corner: clk and tck in service, scan_clk in shift, one session each
 $(VIEW_CHECK_DIR)/figures_%.txt: $(VIEW_DIR)/tre_slice_%.spef $(FLOW_ROOT)/scripts/integration_figures.tcl \
-  $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(VIEW_SHARED_SDC)
+  $(FLOW_ROOT)/constraints/func$(VIEW_SDC_SUFFIX).sdc $(FLOW_ROOT)/constraints/shift$(VIEW_SDC_SUFFIX).sdc $(VIEW_SHARED_SDC)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	rm -f $@.new
 	$(VIEW_SESSION) VIEW_LIBS='$(call view_libs,$(VIEW_CORNER_$*))' VIEW_SPEF=$< VIEW_CORNER=$* \
-	VIEW_MODE_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEW_CLOCKS='clk tck' VIEW_OUT=$@.new \
+	VIEW_MODE_SDC=$(FLOW_ROOT)/constraints/func$(VIEW_SDC_SUFFIX).sdc VIEW_CLOCKS='clk tck' VIEW_OUT=$@.new \
 		$(VIEW_RUN) $(FLOW_ROOT)/scripts/integration_figures.tcl > $(VIEW_CHECK_DIR)/figures_$*_func.log 2>&1 \
 		|| { tail -20 $(VIEW_CHECK_DIR)/figures_$*_func.log; exit 1; }
 	$(VIEW_SESSION) VIEW_LIBS='$(call view_libs,$(VIEW_CORNER_$*))' VIEW_SPEF=$< VIEW_CORNER=$* \
-	VIEW_MODE_SDC=$(FLOW_ROOT)/constraints/shift.sdc VIEW_CLOCKS=scan_clk VIEW_OUT=$@.new \
+	VIEW_MODE_SDC=$(FLOW_ROOT)/constraints/shift$(VIEW_SDC_SUFFIX).sdc VIEW_CLOCKS=scan_clk VIEW_OUT=$@.new \
 		$(VIEW_RUN) $(FLOW_ROOT)/scripts/integration_figures.tcl > $(VIEW_CHECK_DIR)/figures_$*_shift.log 2>&1 \
 		|| { tail -20 $(VIEW_CHECK_DIR)/figures_$*_shift.log; exit 1; }
 	mv $@.new $@

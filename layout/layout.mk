@@ -1,4 +1,4 @@
-# Layouts of releases 2.0 and 2.1 by the flow of release 2.0
+# Layouts of releases 2.0, 2.1 and 2.2 by the flow of release 2.0
 # Included by the top Makefile after eco/eco.mk, tools/eco.mk and
 # writeback/writeback.mk. The rules are written once, in release_layout,
 # and evaluated for each release with its variable and target prefixes.
@@ -19,10 +19,29 @@ V21_SYNTH_DIR := $(V21_DIR)/synth
 V21_NETLIST   := $(V21_SYNTH_DIR)/tre_slice.v
 V21_RTL        = $(patsubst rtl/%,$(V21_DIR)/src/rtl/%,$(SYNTH_RTL))
 
+# Release 2.2: release 2.1's RTL with the mends of mend/, synthesized by
+# tools/v22.mk and laid out with release 2.1's settings
+V22_DIR       := build/v22
+V22_CONFIG    := $(FLOW_ROOT)/layout/config22.mk
+V22_SETTINGS   = $(V22_CONFIG) $(V21_CONFIG) $(V2_CONFIG)
+V22_SYNTH_DIR := $(V22_DIR)/synth
+V22_NETLIST   := $(V22_SYNTH_DIR)/tre_slice.v
+V22_RTL        = $(patsubst rtl/%,$(V22_DIR)/src/rtl/%,$(SYNTH_RTL))
+
+# Layout constraints: release 2.2 adds the path from trst_n to tdo that its
+# TAP reset makes
+V2_SDC        := $(FLOW_SDC)
+V2_SDC_FILES  := $(FLOW_SDC)
+V21_SDC       := $(FLOW_SDC)
+V21_SDC_FILES := $(FLOW_SDC)
+V22_SDC       := constraints/flow_v22.sdc
+V22_SDC_FILES := $(V22_SDC) constraints/tdo_reset.sdc $(FLOW_SDC) constraints/tre_slice.sdc
+
 # Release 1.0's barred list; the hold repairs lift it for the HB delay
 # cells alone (config.mk)
 V2_DONT_USE  = $(FLOW_DONT_USE)
 V21_DONT_USE = $(FLOW_DONT_USE)
+V22_DONT_USE = $(FLOW_DONT_USE)
 
 # Patched copies of release 1.0's flow and check scripts
 LAYOUT_PATCH := layout/scan_scripts.patch
@@ -44,7 +63,7 @@ $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/tre_slice/base
 $(1)_MAKE = $$(FLOW_PINNED) $$(MAKE) --no-print-directory -C $$($(1)_WORK) -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) LAYOUT_SCRIPTS=$$(abspath $$($(1)_SRC))/flow \
   NUM_CORES=$$(FLOW_THREADS) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) \
-  SDC_FILE=$$(abspath $$(FLOW_SDC)) DONT_USE_CELLS='$$($(1)_DONT_USE)' OPENROAD_EXE=$$(PNR_EXE) \
+  SDC_FILE=$$(abspath $$($(1)_SDC)) DONT_USE_CELLS='$$($(1)_DONT_USE)' OPENROAD_EXE=$$(PNR_EXE) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 $$($(1)_SRC)/scripts.txt: $$(wildcard $$(LAYOUT_PATCH)) $$(wildcard flow/* scripts/*)
@@ -57,10 +76,10 @@ $$($(1)_SRC)/scripts.txt: $$(wildcard $$(LAYOUT_PATCH)) $$(wildcard flow/* scrip
 $(1)_SCRIPTS = $$($(1)_SRC)/scripts.txt $$($(1)_SETTINGS) $$(LAYOUT_PLACE_SCRIPTS)
 
 # Stages, each from the database of the one before
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$(FLOW_SDC)
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC_FILES)
 	rm -rf $$($(1)_WORK)
 	mkdir -p $$($(1)_RESULTS)
-	cp $$(FLOW_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
 	cp $$($(1)_NETLIST) $$@
 
 $$($(1)_WORK)/outline.mk: $$($(1)_RESULTS)/1_2_yosys.v flow/outline.tcl $$($(1)_SETTINGS)
@@ -127,6 +146,7 @@ endef
 
 $(eval $(call release_layout,V2,v2))
 $(eval $(call release_layout,V21,v21))
+$(eval $(call release_layout,V22,v22))
 
 # Timing of release 2.1 at placement: the worst setup in func under the
 # flow's placement estimates, and the worst end of S1 and the flow-context

@@ -1,4 +1,4 @@
-# Views, sign-off and our own checks of the layouts of releases 2.0 and 2.1
+# Views, sign-off and our own checks of the layouts of releases 2.0, 2.1 and 2.2
 # Included by the top Makefile after layout/layout.mk. The rules are written
 # once, in release_checks, and evaluated for each release with its variable
 # prefix, target prefix and number.
@@ -21,6 +21,23 @@ V21_IR_VARS     = IR_SIM_FILES_storm='+incdir+$(V21_BENCH) $(V21_BENCH)/tre_tb.s
 # The release's own testbench runs, in both simulators
 V21_RUNS        = v21-hold-bench
 
+# Release 2.2 on the RTL and testbench of its mends. Its own runs are
+# release 2.1's runs of held context writes and the runs of the mends, each
+# in both simulators.
+V22_SIGNOFF     = signoff/tre_slice_v22.toml
+V22_SIGNOFF_OUT = build/signoff/tre_slice-v22
+V22_SOURCES     = $(V22_SRC)/rtl.txt $(V22_SRC)/tb.txt $(V22_SRC)/tb_skew.txt $(V22_SRC)/tb_hold.txt
+V22_BENCH       = $(V22_SRC)/tb
+V22_IR_VARS     = IR_SIM_FILES_storm='+incdir+$(V22_BENCH) $(V22_BENCH)/tre_tb.sv tests/netlist/storm_window.sv'
+V22_RUNS        = v22-hold-bench v22-mend-bench
+
+# Mode constraints of each release's views and crosstalk analysis:
+# constraints/MODE_v22.sdc for release 2.2, which add the path from trst_n
+# to tdo that its TAP reset makes
+V2_SDC_SUFFIX  =
+V21_SDC_SUFFIX =
+V22_SDC_SUFFIX = _v22
+
 # The crosstalk delay bound fails on release 1.1's layout, on release 2.0's
 # and on release 2.1's. No repair of the flow met it within release 2.0's
 # gates (run xtalk_03), and neither did three fixes at cause on release
@@ -28,6 +45,7 @@ V21_RUNS        = v21-hold-bench
 # therefore run the analysis and print its failure beside their gates.
 V2_CROSSTALK_MISS  = echo "crosstalk analysis of release 2.0 failed its bounds (listed, not a release gate)"
 V21_CROSSTALK_MISS = echo "crosstalk analysis of release 2.1 failed its bounds (missed after three fixes at cause, run xtalk_04; listed, not a release gate)"
+V22_CROSSTALK_MISS = echo "crosstalk analysis of release 2.2 failed its bounds (listed, not a release gate)"
 
 # The abstract's outline and pins as in release 1.1's LEF, so that
 # integration takes the new views without a change. The reference is a
@@ -66,7 +84,8 @@ $(2)-final: $$($(1)_FINAL_GDS) $$($(1)_ROUTED_FIGURES) $$($(1)_CHAIN_DESCRIPTION
 $(2)-chains: $$($(1)_CHAIN_DESCRIPTION)
 
 # Hand-off views, by release 1.0's rules
-$(1)_VIEW_VARS  = VIEW_DIR=$$($(1)_VIEW_DIR) VIEW_DEF=$$($(1)_FINAL_DEF) VIEW_GDS=$$($(1)_FINAL_GDS)
+$(1)_VIEW_VARS  = VIEW_DIR=$$($(1)_VIEW_DIR) VIEW_DEF=$$($(1)_FINAL_DEF) VIEW_GDS=$$($(1)_FINAL_GDS) \
+  VIEW_SDC_SUFFIX=$$($(1)_SDC_SUFFIX)
 $(1)_VIEW_FILES = $$(patsubst $$(VIEW_DIR)/%,$$($(1)_VIEW_DIR)/%,$$(filter-out %_test.json,$$(VIEW_FILES)))
 
 $(2)-views: $$($(1)_FINAL_GDS) $$($(1)_CHAIN_DESCRIPTION)
@@ -148,7 +167,8 @@ $(2)-own-checks: $(2)-views $$($(1)_SOURCES)
 # Crosstalk of the routed layout: setup and hold with the delay of
 # switching neighbours, and the nets that they can throw
 $(2)-crosstalk:
-	$$(MAKE) --no-print-directory crosstalk XTALK_ODB=$$($(1)_RESULTS)/6_final.odb XTALK_OUT=$$($(1)_DIR)/crosstalk
+	$$(MAKE) --no-print-directory crosstalk XTALK_ODB=$$($(1)_RESULTS)/6_final.odb XTALK_OUT=$$($(1)_DIR)/crosstalk \
+	  XTALK_SDC_SUFFIX=$$($(1)_SDC_SUFFIX)
 
 # The whole sign-off, our checks on the layout and the crosstalk analysis.
 # Every step runs, and the target fails at the end if any gate failed.
@@ -164,3 +184,4 @@ endef
 
 $(eval $(call release_checks,V2,v2,2.0))
 $(eval $(call release_checks,V21,v21,2.1))
+$(eval $(call release_checks,V22,v22,2.2))

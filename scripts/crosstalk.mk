@@ -5,6 +5,8 @@
 
 XTALK_ODB ?= $(ECO_RESULTS)/6_final.odb
 XTALK_OUT ?= build/crosstalk
+# Mode constraints are constraints/MODE$(XTALK_SDC_SUFFIX).sdc (_v22 for release 2.2)
+XTALK_SDC_SUFFIX ?=
 XTALK_MODES = func bist shift capture
 XTALK_CPUS ?= 12-13
 XTALK_RULES = $(FLOW_PLATFORM)/rcx_patterns.rules
@@ -21,27 +23,27 @@ XTALK_SESSION = XTALK_ODB=$(XTALK_ODB) XTALK_RULES=$(XTALK_RULES) XTALK_COUPLING
 
 # One session a mode and corner, since each mode's constraints set port
 # delays that a later SDC in the same session can't replace
-$(XTALK_OUT)/delay_%_SS.txt: $(XTALK_ODB) constraints/%.sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
+$(XTALK_OUT)/delay_%_SS.txt: $(XTALK_ODB) constraints/%$(XTALK_SDC_SUFFIX).sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
 	@mkdir -p $(XTALK_OUT)
 	@echo "crosstalk: setup of $* at SS"
-	@XTALK_PART=delay XTALK_CHECK=setup XTALK_NAME=$*_SS XTALK_OUT=$@ XTALK_SDC=constraints/$*.sdc \
+	@XTALK_PART=delay XTALK_CHECK=setup XTALK_NAME=$*_SS XTALK_OUT=$@ XTALK_SDC=constraints/$*$(XTALK_SDC_SUFFIX).sdc \
 	XTALK_LIBS='$(call xtalk_libs,SS)' $(XTALK_SESSION) > $(XTALK_OUT)/delay_$*_SS.log 2>&1 \
 		|| { grep -E 'CROSSTALK FAIL|ERROR|rror' $(XTALK_OUT)/delay_$*_SS.log | head -5; exit 1; }
 
-$(XTALK_OUT)/delay_%_FF.txt: $(XTALK_ODB) constraints/%.sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
+$(XTALK_OUT)/delay_%_FF.txt: $(XTALK_ODB) constraints/%$(XTALK_SDC_SUFFIX).sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
 	@mkdir -p $(XTALK_OUT)
 	@echo "crosstalk: hold of $* at FF"
-	@XTALK_PART=delay XTALK_CHECK=hold XTALK_NAME=$*_FF XTALK_OUT=$@ XTALK_SDC=constraints/$*.sdc \
+	@XTALK_PART=delay XTALK_CHECK=hold XTALK_NAME=$*_FF XTALK_OUT=$@ XTALK_SDC=constraints/$*$(XTALK_SDC_SUFFIX).sdc \
 	XTALK_LIBS='$(call xtalk_libs,FF)' $(XTALK_SESSION) > $(XTALK_OUT)/delay_$*_FF.log 2>&1 \
 		|| { grep -E 'CROSSTALK FAIL|ERROR|rror' $(XTALK_OUT)/delay_$*_FF.log | head -5; exit 1; }
 
 # The thrown nets come from the layout's own constraints, which leave
 # test_mode and scan_en free. Each mode's case analysis holds the reset
 # tree constant, and the router then takes those nets for quiet.
-$(XTALK_OUT)/glitch_%.txt: $(XTALK_ODB) constraints/flow.sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
+$(XTALK_OUT)/glitch_%.txt: $(XTALK_ODB) constraints/flow$(XTALK_SDC_SUFFIX).sdc constraints/tre_slice.sdc $(PNR_CROSSTALK)
 	@mkdir -p $(XTALK_OUT)
 	@echo "crosstalk: thrown nets at $*"
-	@XTALK_PART=glitch XTALK_NAME=$* XTALK_OUT=$@ XTALK_SDC=constraints/flow.sdc \
+	@XTALK_PART=glitch XTALK_NAME=$* XTALK_OUT=$@ XTALK_SDC=constraints/flow$(XTALK_SDC_SUFFIX).sdc \
 	XTALK_LIBS='$(call xtalk_libs,$*)' $(XTALK_SESSION) > $(XTALK_OUT)/glitch_$*.log 2>&1 \
 		|| { grep -E 'CROSSTALK FAIL|ERROR|rror' $(XTALK_OUT)/glitch_$*.log | head -5; exit 1; }
 
