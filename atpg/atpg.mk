@@ -9,12 +9,12 @@ ATPG_TEST_DESCRIPTION ?= $(RELEASE_CHAIN_DESCRIPTION)
 # patterns of one release as up to date for another whose netlist is older.
 # Release 2.0 keeps the folders it had, and a later release gets v<release>
 # below them.
-ATPG_RELEASE := $(or $(RELEASE),2.1)
+ATPG_RELEASE := $(or $(RELEASE),2.2)
 ATPG_RELEASE_FOLDER := $(if $(filter 2.0,$(ATPG_RELEASE)),,/v$(ATPG_RELEASE))
 ATPG_RELEASE_DIR := build/atpg$(ATPG_RELEASE_FOLDER)
 
 # Patches that turn rtl/ into the release's RTL, for the runs on the RTL
-ATPG_RTL_PATCHES = $(if $(filter 2.0,$(ATPG_RELEASE)),eco/tap_reset_rtl.patch,$(V21_RTL_PATCHES))
+ATPG_RTL_PATCHES = $(if $(filter 2.0,$(ATPG_RELEASE)),eco/tap_reset_rtl.patch,$(if $(filter 2.1,$(ATPG_RELEASE)),$(V21_RTL_PATCHES),$(V22_RTL_PATCHES)))
 
 # Runs repeat exactly only at a fixed seed and thread count, so both are pinned here
 ATPG_SEED := 1
