@@ -30,6 +30,8 @@ V22_SOURCES     = $(V22_SRC)/rtl.txt $(V22_SRC)/tb.txt $(V22_SRC)/tb_skew.txt $(
 V22_BENCH       = $(V22_SRC)/tb
 V22_IR_VARS     = IR_SIM_FILES_storm='+incdir+$(V22_BENCH) $(V22_BENCH)/tre_tb.sv tests/netlist/storm_window.sv'
 V22_RUNS        = v22-hold-bench v22-mend-bench
+# The banks store the stamp's bit 16 in bit 126 of the row
+V22_CAPTURE_ARGS = --bank-word 127
 
 # Mode constraints of each release's views and crosstalk analysis:
 # constraints/MODE_v22.sdc for release 2.2, which add the path from trst_n
@@ -144,6 +146,7 @@ $(2)-own-checks: $(2)-views $$($(1)_SOURCES)
 		TEST_DESCRIPTION=$$($(1)_CHAIN_DESCRIPTION) SCAN_SHIFT_DIR=$$($(1)_DIR)/scan_shift || failed="$$$$failed scan-shift"; \
 	$$(MAKE) --no-print-directory scan-capture SCAN_NETLIST=$$($(1)_ROUTED_NETLIST) \
 		TEST_DESCRIPTION=$$($(1)_CHAIN_DESCRIPTION) SCAN_CAPTURE_DIR=$$($(1)_DIR)/scan_capture \
+		SCAN_CAPTURE_ARGS='$$($(1)_CAPTURE_ARGS)' \
 		|| failed="$$$$failed scan-capture"; \
 	$$(MAKE) --no-print-directory ir IR_DEF=$$($(1)_FINAL_DEF) IR_SPEF=$$($(1)_RESULTS)/6_final.spef \
 		IR_SOURCES=$$($(1)_WORK)/power_sources.toml IR_NETLIST=$$($(1)_ROUTED_NETLIST) IR_OUT=$$($(1)_DIR)/ir \

@@ -103,7 +103,7 @@ set kinds {
   scan_enable   {^scan_en_tree_[0-9]+_[0-9]+$} {^(BUF|INV)}
   setup_buffer  {^rebuffer[0-9]+$}             {^(BUF|HB|INV|CKINV)}
   setup_logic   {^remap[0-9]+$}                {^(?!DFF|SDF|DHL|DLL|ICG|TIE|FILLER|DECAP|TAPCELL|HB|DLY|fakeram)}
-  design_buffer {^load_slew[0-9]+$}            {^(BUF|HB|INV)}
+  design_buffer {^(load_slew|max_cap)[0-9]+$}  {^(BUF|HB|INV)}
   port_buffer   {^(input|output)[0-9]+$}       {^BUF}
   fill          {^FILLER_}                     {^(FILLER|DECAP)}
   tie           {^TIE_}                        {^TIE(HI|LO)}

@@ -17,6 +17,7 @@ CHAINS = 16
 BANK = "g_bank[{bank}].u_bank"
 CONTEXT = "u_flow_ctx.g_ctx[{macro}]"
 BANK_WIDTH = 128
+# the stored row word; release 2.2 keeps the stamp's bit 16 in bit 126
 BANK_WORD = 126
 CONTEXT_WIDTH = 64
 CONTEXT_WORD = 62
@@ -152,13 +153,13 @@ def pin_bits(width):
     return bits
 
 
-def pattern_plan(pattern, banks, contexts):
+def pattern_plan(pattern, banks, contexts, bank_word=BANK_WORD):
     """Controls to load, controls to load where the netlist has them, and
     (observe register, source) pairs of one pattern."""
     controls = dict(pattern["controls"])
     optional = {}
     observed = []
-    wrappers = [("bank", BANK.format(bank=bank), {"bank": bank}, BANK_WIDTH, BANK_WORD) for bank in banks]
+    wrappers = [("bank", BANK.format(bank=bank), {"bank": bank}, BANK_WIDTH, bank_word) for bank in banks]
     wrappers += [("context", CONTEXT.format(macro=macro), {"macro": macro}, CONTEXT_WIDTH, CONTEXT_WORD)
                  for macro in contexts]
     for kind, prefix, fields, width, word in wrappers:
@@ -177,7 +178,7 @@ def pattern_plan(pattern, banks, contexts):
     return controls, optional, observed
 
 
-def capture_lines(description, patterns, seed, holds):
+def capture_lines(description, patterns, seed, holds, bank_word=BANK_WORD):
     chains = description["chains"]
     shift_cycles = max(chain["length"] for chain in chains)
     where = {}
@@ -197,7 +198,7 @@ def capture_lines(description, patterns, seed, holds):
     observed_count = 0
     for index in range(patterns):
         pattern = CAPTURE_PATTERNS[index % len(CAPTURE_PATTERNS)]
-        controls, optional, observed = pattern_plan(pattern, banks, contexts)
+        controls, optional, observed = pattern_plan(pattern, banks, contexts, bank_word)
         present = [name for name in optional if name in where]
         if present and len(present) != len(optional):
             sys.exit("test_description_svh: only some of the registers %s are on the chains"
@@ -315,6 +316,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="seed of the capture patterns")
     parser.add_argument("--hold", action="append", default=[], metavar="REGISTER=VALUE",
                         help="register loaded with a fixed value in every capture pattern")
+    parser.add_argument("--bank-word", type=int, default=BANK_WORD,
+                        help="bits of the row word that a table bank stores; the macro's bits above it are tied low")
     args = parser.parse_args()
 
     description = load_description(args.description)
@@ -329,7 +332,7 @@ def main():
             if value not in ("0", "1"):
                 sys.exit("test_description_svh: --hold %s needs a value of 0 or 1" % hold)
             holds[name] = int(value)
-        lines, observed, macros = capture_lines(description, args.patterns, args.seed, holds)
+        lines, observed, macros = capture_lines(description, args.patterns, args.seed, holds, args.bank_word)
         print("%d capture patterns, %d observe flops on %d macros, %d registers held"
               % (args.patterns, observed, macros, len(holds)))
     else:
