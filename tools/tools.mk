@@ -149,10 +149,11 @@ scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(TEST_DESCRIPTION)
 SCAN_CAPTURE_DIR ?= build/scan_capture
 SCAN_CAPTURE_PATTERNS ?= 4
 SCAN_CAPTURE_HOLD ?=
+SCAN_CAPTURE_ARGS ?=
 scan-capture: $(CELL_MODELS) $(SCAN_NETLIST) $(TEST_DESCRIPTION)
 	@mkdir -p $(SCAN_CAPTURE_DIR)
 	python3 scripts/test_description_svh.py capture $(TEST_DESCRIPTION) $(SCAN_CAPTURE_DIR)/scan_capture.svh \
-		--patterns $(SCAN_CAPTURE_PATTERNS) $(addprefix --hold ,$(SCAN_CAPTURE_HOLD))
+		--patterns $(SCAN_CAPTURE_PATTERNS) $(addprefix --hold ,$(SCAN_CAPTURE_HOLD)) $(SCAN_CAPTURE_ARGS)
 	$(PINNED) poppy sim --threads 1 -nospecify --top scan_capture_tb --timescale 1ns/1ps -I $(SCAN_CAPTURE_DIR) \
 		$(addprefix -v ,$(CELL_MODELS)) tests/netlist/fakeram_unknown.v \
 		tests/netlist/physical_cells.v $(SCAN_NETLIST) tests/netlist/scan_capture_tb.sv > $(SCAN_CAPTURE_DIR)/run.log 2>&1; \
