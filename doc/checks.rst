@@ -71,6 +71,14 @@ The sign-off command judges function, logic, timing, layout and the decks. The c
      - ``v21-hold-bench``
      - release 2.1's eleven runs of held context writes pass in Verilator and in the four-state simulator, with no failed RTL assertion in the four-state log, which that simulator reports and runs on. ``hold_rate`` requires no table write-back that takes a port cycle of its own, no cycle in which S1 holds on the queue's count with the port idle, and at most 2.0 cycles a descriptor
      - release 2.0's RTL (``hold_rate`` counts 540 write-backs of their own, and six more runs fail), mutants of release 2.1's RTL (S1's hold counting held slots, a hold limit of 4, the job end ignored, the job counts not reset, a 1-bit count, and the sign-off draw's surviving mutant of the count's saturation, 92 write-backs of their own), and an RTL copy whose hold-limit assertion fires while the bench still ends with BENCH PASS
+   * - pins and outline of release 2.2
+     - ``v22-lef-match``
+     - the same comparison with release 1.1's abstract on release 2.2's LEF
+     - the rule is release 2.0's (``v22-lef-match-bad`` moves ``in_data[5]`` by one M5 track)
+   * - runs of the mends, and release 2.1's runs on release 2.2
+     - ``v22-mend-bench``, ``v22-hold-bench``
+     - release 2.2's five runs of its mends (``flush_row255``, ``aging_wrap``, ``tdo_trst`` and ``status_reset`` at 6 and 10 table banks, ``command_skew`` at 6) and release 2.1's eleven runs of held context writes pass in Verilator and in the four-state simulator, with no failed RTL assertion in the four-state log (*Release 2.2 mends and their testbench runs* in ``mend/``)
+     - release 2.1's RTL, on which ``make v22-mend-before`` requires every run of the mends to end in BENCH FAIL, at 6 and 10 banks
    * - timing models
      - ``views-lib-check``
      - at SS, TT and FF, every setup, hold and clock-to-output figure of the model lies within 3 ps of the routed block's own timing from the same SPEF, libraries and constraints without drivers, and neither has an arc that the other lacks. As in the model, setup and hold count the block's derates and clock-to-output does not, and the resets are timed as recovery checks. Setup and hold agree to 0.01 ps, and the output tables, which are linear between load points up to 80 fF apart, leave up to 1.1 ps at SS, so 3 ps passes a sound model while a wrong corner (200 ps) or a missing SPEF (361 ps) fails

@@ -265,7 +265,7 @@ Each row holds one segment. A future segment whose row is taken, by any flow, is
 Aging
 -----
 
-A 16-bit timestamp ``NOW`` advances once every 2^``tick_shift`` cycles. Each parked row records ``NOW`` when it is parked. While aging is enabled, a row whose age ``(NOW - stamp) mod 2^16`` is at least ``AGE_LIMIT`` is evicted and its handle is freed. With the ingress idle and the free stream ready, the eviction comes within 1,024 cycles of the row reaching that age. A segment that is released, freed or re-parked in that row before the eviction is handled is never evicted by it.
+A 16-bit timestamp ``NOW`` advances once every 2^``tick_shift`` cycles. Each parked row records ``NOW`` when it is parked. While aging is enabled, a row whose age ``(NOW - stamp) mod 2^16`` is at least ``AGE_LIMIT`` is evicted and its handle is freed. A row stays due from the tick that its age reaches ``AGE_LIMIT`` until it is evicted, also where the age then wraps past 2^16 before the scan comes to it, for up to 2^17 ticks after its stamp. With the ingress idle and the free stream ready, the eviction comes within 1,024 cycles of the row reaching that age. A segment that is released, freed or re-parked in that row before the eviction is handled is never evicted by it.
 
 Configuration registers
 -----------------------
@@ -403,7 +403,7 @@ Where requests meet
    * - egress or free stream stalled
      - nothing is lost. The stall reaches ``in_ready`` once the internal queues fill
    * - BIST started beside traffic
-     - ``in_ready`` falls within 4 cycles of the start reaching the core. Every accepted word is handled, then every parked segment is freed (and counted in ``EVICTED``), then the egress and free streams empty, then BIST runs. After the run (or an abort) every flow context is written to zero (closed, generation 0) and ``in_ready`` rises again. Counters, ``CONTROL``, ``AGE_LIMIT``, ``NOW`` and the BIST status are kept
+     - ``in_ready`` falls within 8 cycles of ``clk`` after the rising edge of ``tck`` that leaves Update-DR (two synchronizer stages, three of the command pair, the request and the ready flop, and a cycle for a synchronizer that resolves late). Every accepted word is handled, then every parked segment is freed (and counted in ``EVICTED``), then the egress and free streams empty, then BIST runs. After the run (or an abort) every flow context is written to zero (closed, generation 0) and ``in_ready`` rises again. Counters, ``CONTROL``, ``AGE_LIMIT``, ``NOW`` and the BIST status are kept
    * - a core reset alone
      - ``in_ready``, ``out_valid`` and ``free_valid`` fall as soon as ``rst_n`` falls, so no transfer happens at the first edge after it. Queued outputs, parked segments and flow contexts are lost, counters clear, and a BIST run in progress is aborted with its status cleared. The TAP keeps its state
    * - a TAP reset alone
@@ -439,7 +439,7 @@ The TAP follows the 1149.1 state machine with a 4-bit instruction register. Capt
      - 16
      - [0] done, [1] pass, [5:2] fail of flow-context macros 0 to 3, [15:6] fail of table banks 0 to 9 (absent banks read 0). Read only
 
-A run starts when the core sees the ``start`` bit rise, and a rise of ``abort`` or a TAP reset aborts it. A level held on either bit does nothing more, so to start again ``start`` is written 0 and then 1. The bits reach the core through two-flop synchronizers. The core acts only on a rise that it sees after its own reset has ended, so a TAP that powers up with ``start`` set, before ``trst_n`` or a clock has reached it, never starts a run.
+A run starts when the core sees the ``start`` bit rise, and a rise of ``abort`` or a TAP reset aborts it. A level held on either bit does nothing more, so to start again ``start`` is written 0 and then 1. The bits reach the core through two-flop synchronizers and are taken together, so a write of 11 from 00 does nothing. The core acts only on a rise that it sees after its own reset has ended, so a TAP that powers up with ``start`` set, before ``trst_n`` or a clock has reached it, never starts a run.
 
 A run writes and reads all 12 macros (all ``4 + TABLE_BANKS``) at once at the core clock with March C- on a solid background: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). It takes 2,560 operations, about 2,600 cycles. Starting a run clears ``done``, ``pass`` and the fail bits. At its end ``done`` is set, and ``pass`` when no fail bit is set. An aborted run leaves ``done`` clear. The status bits are stable whenever ``done`` reads 1.
 
@@ -448,8 +448,8 @@ A typical sequence from reset: hold ``trst_n`` low or clock five TMS ones, load 
 Resets
 ------
 
-``trst_n`` low puts the TAP in Test-Logic-Reset at once, whether ``tck`` runs or not: the controller's state, the instruction (BYPASS) and MBIST_CTRL (00) clear asynchronously, ``tap_reset`` rises towards the core and ``tdo`` goes low. The release passes a reset synchronizer on ``tck``, so the TAP stays in Test-Logic-Reset for two ``tck`` edges after ``trst_n`` rises, ignoring ``tms`` on those edges. A BIST run in progress is aborted within a few core cycles of the fall of ``trst_n``, with ``tck`` stopped too, and ``in_ready`` rises once the abort's sweep is over. The core acts only on rises of the BIST controls that it sees after its own reset (a rise within three core cycles after the core reset ends is ignored too).
+``trst_n`` low puts the TAP in Test-Logic-Reset at once, whether ``tck`` runs or not: the controller's state, the instruction (BYPASS) and MBIST_CTRL (00) clear asynchronously, ``tap_reset`` rises towards the core and ``tdo`` goes low. The release passes a reset synchronizer on ``tck``, so the TAP stays in Test-Logic-Reset for two ``tck`` edges after ``trst_n`` rises, ignoring ``tms`` on those edges. A BIST run in progress is aborted within a few core cycles of the fall of ``trst_n``, with ``tck`` stopped too, and ``in_ready`` rises once the abort's sweep is over. The core acts only on rises of the BIST controls that it sees after its own reset (a rise within seven core cycles after the core reset ends is ignored too).
 
 Release 1.0 reset the TAP synchronously, at the first ``tck`` edge while ``trst_n`` was low, so with ``tck`` stopped it kept its state and its BIST controls until ``tck`` ran again. Release 1.1 changes only that.
 
-``rst_n`` resets the core domain: the pipeline, the queues, the occupancy map, the counters, the configuration registers, and the BIST controller and status. ``trst_n``, or five TCK cycles with ``tms`` high, resets the TAP only. Neither reset touches the other domain's state, except that the TAP reset aborts a BIST run as described above. No port accepts or offers a transfer while the logic behind it is in reset.
+``rst_n`` resets the core domain: the pipeline, the queues, the occupancy map, the counters, the configuration registers, and the BIST controller and status. It clears ``done`` and keeps ``pass`` and the fail bits behind it, so MBIST_STATUS captures the run's status for up to two ``tck`` edges after ``rst_n`` falls and all zeros after that. ``trst_n``, or five TCK cycles with ``tms`` high, resets the TAP only. Neither reset touches the other domain's state, except that the TAP reset aborts a BIST run as described above. No port accepts or offers a transfer while the logic behind it is in reset.

@@ -57,7 +57,10 @@ A table row holds:
    * - [125:110]
      - generation
      - the flow's generation when parked
-   * - [127:126]
+   * - [126]
+     - stamp bit 16
+     - bit 16 of the count behind ``NOW`` when parked
+   * - [127]
      - zero
      -
 
@@ -323,14 +326,14 @@ The synchronized core reset is read all along the strip and arrives too late for
 Aging and eviction
 ~~~~~~~~~~~~~~~~~~
 
-A bank reads the aging row only when its write queue is empty, its pending eviction is idle and the previous aging read has been checked, so a bank takes at least two cycles a row and a full pass at least 512 cycles. The read is checked one cycle later against occupancy, ``NOW`` and ``AGE_LIMIT``. A mark of that row in the check cycle, which comes from a commit in the read cycle, discards the check, since the macro data may be stale. A commit in the check cycle arrives as a mark of the pending row in the next cycle and clears the live bit below.
+A bank reads the aging row only when its write queue is empty, its pending eviction is idle and the previous aging read has been checked, so a bank takes at least two cycles a row and a full pass at least 512 cycles. The read is checked one cycle later against occupancy, ``NOW`` and ``AGE_LIMIT``. The count behind ``NOW`` has a 17th bit, which the register does not show and the row keeps in bit 126, and the age is taken over 17 bits. The bank does not subtract: the configuration unit derives from its registers the range of stamps that are due, ``NOW`` + 1 to ``NOW`` - ``AGE_LIMIT`` around the 17-bit circle, and the bank compares the stamp with both ends, so only a compare follows the macro data. A row is therefore stale from the tick that its age reaches ``AGE_LIMIT`` until 2^17 ticks after its stamp, however close ``AGE_LIMIT`` lies to 2^16, and a pass that comes after the 16-bit age has wrapped still finds it. A mark of that row in the check cycle, which comes from a commit in the read cycle, discards the check, since the macro data may be stale. A commit in the check cycle arrives as a mark of the pending row in the next cycle and clears the live bit below.
 
 A stale row becomes the bank's pending eviction, with its flow, generation and handle. It waits until ingress has no word, and the lowest-numbered waiting bank is sent into S1. From then on the bank keeps the eviction and a live bit. A mark of its row clears the live bit, and the bit that decide reads looks through the mark in flight. Decide frees the handle only if the bit is still set when the eviction reaches it. Either way decide retires the eviction, which reaches the bank a cycle later, and only then may the bank scan again, so a bank never holds two evictions.
 
 BIST drain
 ~~~~~~~~~~
 
-The sequencer steps through five states: sweep, idle, drain, flush and grant. A request lowers ``in_ready`` at once. The drain ends when ingress, the pipeline, the jobs, the probe stages and every write queue are empty. The flush runs one aging pass with every valid row stale and ends when the pass is done, every eviction is retired, and the egress and free queues are empty. The macros are then granted to the BIST controller. A request that ends before the grant still lets the flush finish, so no parked handle is lost, and then goes straight to the sweep. The end of a run goes to the sweep too. At the grant the occupancy map and every queue are already empty, so the sweep is the only clearing step. Counters and configuration registers keep their values across a run.
+The sequencer steps through five states: sweep, idle, drain, flush and grant. A request lowers ``in_ready`` at once. The drain ends when ingress, the pipeline, the jobs, the probe stages and every write queue are empty. The flush runs one aging pass with every valid row stale and ends when the pass is done, every eviction is retired, and the egress and free queues are empty. The last read of row 255 is checked a cycle after the pass steps past it, so the flush mode and its busy flag stay up for that cycle, and a bank that finds the row valid then holds its eviction before the sequencer looks for an idle scanner. The macros are then granted to the BIST controller. A request that ends before the grant still lets the flush finish, so no parked handle is lost, and then goes straight to the sweep. The end of a run goes to the sweep too. At the grant the occupancy map and every queue are already empty, so the sweep is the only clearing step. Counters and configuration registers keep their values across a run.
 
 Floorplan
 ---------
@@ -415,7 +418,7 @@ Clocks, modes and reset
 
 The test clock mux (``tre_clock_mux``, built from kit cells) sits at the root of the core tree near the centre of the strip and selects ``scan_clk`` when ``test_mode`` is high, as in *Scan-path DFT of a radar chip*, section 3.1. The TAP keeps ``tck`` in every mode and runs at the shift rate in the test modes, since a chain that crosses domains must see one edge in each for every shift. Every functional flip-flop of the core has a synchronous reset from its domain's ``tre_reset_sync``, because ASAP7 has no scan flop with an asynchronous reset. From release 1.1 the TAP's controller, instruction and MBIST_CTRL flops clear asynchronously from the synchronizer on ``tck``, and each of them scans through a multiplexer of its own in front of a flop with set and reset pins. The two reset synchronizers are the only non-scan flops, and in test mode their outputs follow the reset pins. ``trst_n`` is asynchronous, as 1149.1 requires, and has no port budget.
 
-Signals cross between ``tck`` and the core clock only through ``tre_sync``: the BIST start, abort and TAP-reset levels into the core, and the BIST ``done`` bit into the TAP. The pass and fail bits are read in the TAP only while the synchronized ``done`` is 1, when they are stable. These paths and the reset inputs are bounded by a maximum delay of one core period, with no hold check.
+Signals cross between ``tck`` and the core clock only through ``tre_sync``: the BIST start, abort and TAP-reset levels into the core, and the BIST ``done`` bit into the TAP. Start and abort then go on as a pair (see Memory BIST). The pass and fail bits are read in the TAP only while the synchronized ``done`` is 1, when they are stable, since they change only with ``done``. These paths and the reset inputs are bounded by a maximum delay of one core period, with no hold check. The release of the TAP's reset into the gate in front of ``tdo`` is not timed, since it comes after ``tck`` was low with the reset high, which left 0 in the latch, so it never moves ``tdo``. The layout's constraints, which leave ``test_mode`` free, also cut the path from ``trst_n`` through the test-mode bypass of that reset to ``tdo``, as they cut the resets' paths to ``scan_clk``.
 
 Test
 ----
@@ -430,7 +433,7 @@ Memory BIST and TAP
 Memory BIST
 ~~~~~~~~~~~
 
-``tre_mbist`` owns every macro while a run is in progress and drives one BIST port that all wrappers share. The port leaves from flops, because it fans out to twelve macros along the whole strip and must have the full core cycle for its wires. Each wrapper selects the BIST port onto its macro pins when ``bist_active`` is high, widens ``bist_wbit`` to every data bit, and compares its own read data. The compare fails when any bit of ``rd_out`` differs from ``bist_ebit`` in a cycle where ``bist_check`` is high, and the fail bit then stays set until ``bist_clear`` or a core reset. The controller reads the twelve fail bits straight from the wrappers as ``fail_status``.
+``tre_mbist`` owns every macro while a run is in progress and drives one BIST port that all wrappers share. The port leaves from flops, because it fans out to twelve macros along the whole strip and must have the full core cycle for its wires. Each wrapper selects the BIST port onto its macro pins when ``bist_active`` is high, widens ``bist_wbit`` to every data bit, and compares its own read data. The compare fails when any bit of ``rd_out`` differs from ``bist_ebit`` in a cycle where ``bist_check`` is high, and the fail bit then stays set until ``bist_clear``. A core reset leaves it, and ``pass`` too, so that it never changes while the TAP may capture it (see TAP). The controller reads the twelve fail bits straight from the wrappers as ``fail_status``.
 
 A run goes through these steps:
 
@@ -483,18 +486,18 @@ This gives 2,560 operations, of which 1,280 are compared reads. A read issued in
 
 An abort is a rise of the ``abort`` level or of ``tap_reset``. While ``request`` is high it stops the sequence at once, drops ``request`` and ``active``, and pulses ``finished`` with ``done`` left clear. At other times it does nothing, and a rise of ``start`` in the same cycle is not taken. A second rise of ``start`` while a request is open is ignored.
 
-The controller sees its three levels only through the two-flop synchronizers of the top, which the core reset clears. A level that is already high in the TAP therefore reaches the controller as a rise two cycles after the reset ends. The edge detectors take no edge in the first three cycles after the core reset ends, and their last-level flops load the level in every cycle, so such a level never starts or aborts a run.
+The controller sees its three levels only through the two-flop synchronizers of the top, which the core reset clears. ``start`` and ``abort`` leave one TAP register on one ``tck`` edge, but each synchronizer may take a change a cycle later than the other, and their paths are each bounded by one core period, so both bits of one write can come out up to two cycles apart. The controller therefore takes them as a pair (``command``), which moves on only when three successive samples of both agree. A write of 11 from 00 then reaches the edge detectors as a rise of both in one cycle, which does nothing, whatever the phase of ``tck``. The pair and the flops in front of it are cleared by the core reset too, so a level that is already high in the TAP reaches the edge detectors as a rise five cycles after the reset ends. The edge detectors take no edge in the first seven cycles after the core reset ends, and their last-level flops load the level in every cycle, so such a level never starts or aborts a run.
 
 TAP controller
 ~~~~~~~~~~~~~~
 
-``tre_tap`` is a standard 1149.1 state machine on ``tck``. Its instructions and registers are listed in *tre_slice interface*. BYPASS, MBIST_CTRL and MBIST_STATUS share one 16-bit shift register. Each register shifts ``tdi`` in at its own length and out of bit 0, so ``tdo`` always comes from the same bit. ``tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. It comes through a kit latch that is open while ``tck`` is low, not from a falling-edge flop, because such a flop would sample ``scan_en`` half a shift cycle after the tester changes it.
+``tre_tap`` is a standard 1149.1 state machine on ``tck``. Its instructions and registers are listed in *tre_slice interface*. BYPASS, MBIST_CTRL and MBIST_STATUS share one 16-bit shift register. Each register shifts ``tdi`` in at its own length and out of bit 0, so ``tdo`` always comes from the same bit. ``tdo`` changes on the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. It comes through a kit latch that is open while ``tck`` is low, not from a falling-edge flop, because such a flop would sample ``scan_en`` half a shift cycle after the tester changes it. The latch holds its output while ``tck`` is high, so a gate behind it clears ``tdo`` while the TAP's reset is asserted, with ``tck`` stopped high too.
 
 Entering Test-Logic-Reset selects BYPASS and clears MBIST_CTRL in the same TCK cycle. ``tap_reset`` comes from a flop that is set on that same edge, because it crosses into the core clock and must not glitch.
 
 ``trst_n`` reaches the TAP through ``u_reset_sync_tck``, which asserts its output at once and releases it on ``tck``. In release 1.1 that output clears the controller, the instruction, MBIST_CTRL and ``tap_reset``'s flop asynchronously, so the TAP is in Test-Logic-Reset as soon as ``trst_n`` falls, with ``tck`` stopped too, and stays there for two rising edges after ``trst_n`` rises. A tester holds ``tms`` high for at least two cycles after releasing ``trst_n``, since those edges are not seen by the state machine. Release 1.0 reset these flops synchronously, at the first rising edge of ``tck`` with ``trst_n`` low.
 
-MBIST_STATUS captures the status only when the synchronized ``done`` is set and all zeros otherwise. ``done`` is set in the same core cycle as ``pass`` and one cycle after the last fail bit can change, and the synchronizer adds at least one TCK cycle, so every captured bit is stable. A new run clears ``done`` within three TCK cycles of the Update-DR that starts it. The shortest path from that Update-DR to a Capture-DR of MBIST_STATUS passes through an instruction scan and takes 11 TCK cycles, so a capture cannot meet the old ``done``.
+MBIST_STATUS captures the status only when the synchronized ``done`` is set and all zeros otherwise. ``done`` is set in the same core cycle as ``pass`` and one cycle after the last fail bit can change, and the synchronizer adds at least one TCK cycle, so every captured bit is stable. A core reset clears ``done`` alone, and the synchronized ``done`` still reads 1 for up to two TCK edges, so a capture in that time reads the run's whole status and a later one all zeros. A new run clears ``done`` within three TCK cycles of the Update-DR that starts it. The shortest path from that Update-DR to a Capture-DR of MBIST_STATUS passes through an instruction scan and takes 11 TCK cycles, so a capture cannot meet the old ``done``.
 
 Limits of the generation number
 -------------------------------
