@@ -66,3 +66,5 @@ full13,2026-12-22,a3799a5,sign-off,0.070,0.000,0.014,,0,9474.3,64069,make signof
 rel7,2026-12-22,a3799a5,sign-off --release,0.070,0.000,0.014,,0,9474.3,64069,signoff run signoff/tre_slice_v21.toml --release on the build of full13: SIGNOFF PASS with 30 checks passed; nothing open; 20 min beside the forced-fault cross-check
 ci13,2026-12-22,4b58e7f,CI dry run,,,,,,,,.ci/run on a clean clone of the commit that records full13 with an empty HOME: make test passes in 8 min with release 2.1's lock; design; bench; coverage and mutants through the sign-off command; placed netlist equivalent; floorplan check passes
 fault_04,2026-12-22,389f915,forced-fault cross-check,,,,,,,,release 2.1's set on its routed netlist: capture and integrity 239 agree (6 possibly) in 2068 s after two starts stopped by the memory guard beside full13; serial grade 41 agree (6 SG-PT possibly) over 1844 patterns in the tester's order; BIST 120 agree; FAULT CHECK PASS in both parts
+place_06,2026-12-23,c46cc2c,layout,0.072,0.000,0.012,4,0,9478.7,63642,release 2.2's layouts: with the age as a 17-bit difference behind the macro data 9527.5 um2 and 70.182 mW (both goals missed); with the stamp compared to the ends of the due range 9478.7 um2; 69.965 mW; setup +72 ps; release 2.1's constraints kept and its DEF rebuilt byte for byte (8e67bf28)
+mend_01,2026-12-23,c46cc2c,testbench,,,,,,,,the runs of release 2.2's mends: each ends in BENCH FAIL on release 2.1 at 6 and 10 banks (make v22-mend-before); all 18 pass on release 2.2 in both simulators; release 2.1's 12 bench runs and 11 runs of held context writes pass on the new RTL

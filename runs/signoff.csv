@@ -83,3 +83,24 @@ tre_slice-v21,setup_slack_ns,0.070318
 tre_slice-v21,synth_cells,50024
 tre_slice-v21,timed_endpoints,116903
 tre_slice-v21,wire_length_um,940191
+tre_slice-v22,bench_chain_cycles_per_release,3
+tre_slice-v22,bench_cycles,7356
+tre_slice-v22,bench_farahead_cycles_per_descriptor,1.926
+tre_slice-v22,bench_ingress_cycles_per_descriptor,1.637
+tre_slice-v22,bench_inorder_cycles_per_descriptor,1.001
+tre_slice-v22,bench_storm_end_ns,6842
+tre_slice-v22,bench_storm_start_ns,691
+tre_slice-v22,bench_stress_cycles_per_descriptor,1.829
+tre_slice-v22,cell_area_um2,9478.75
+tre_slice-v22,core_area_um2,38882.7
+tre_slice-v22,die_area_um2,40000
+tre_slice-v22,excepted_endpoints,90
+tre_slice-v22,exceptions,20
+tre_slice-v22,hold_slack_ns,0.011804
+tre_slice-v22,max_delays_ns,1.25
+tre_slice-v22,period_ns,1.25
+tre_slice-v22,power_mw,69.9647
+tre_slice-v22,setup_slack_ns,0.071972
+tre_slice-v22,synth_cells,49996
+tre_slice-v22,timed_endpoints,117221
+tre_slice-v22,wire_length_um,955138
