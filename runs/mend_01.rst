@@ -1,5 +1,5 @@
 mend_01: the runs of release 2.2's mends, on release 2.1 and on release 2.2
-==========================================================================
+===========================================================================
 
 Five faults of release 2.1's RTL were reported with the inputs that show them, each legal by *tre_slice interface*. Each mend is a patch of its own in ``mend/`` (*Release 2.2 mends and their testbench runs*), and each has a testbench run written from the interface that must fail on release 2.1 and pass on release 2.2. Four runs work at the ports and join the sign-off bench's copy, and ``command_skew`` holds one synchronizer back from inside the design in a copy of its own. The runs take the table bank count from ``+define+TRE_TB_BANKS``. The runs on release 2.2 below are those of the released RTL, with the aging mend's due-range compare, on the working build, with the bench pinned to four CPUs.
 
