@@ -107,7 +107,7 @@ The specification's IR limit is 3% per rail at 1.25 times the larger of the reor
 Resets
 ------
 
-``rst_n`` and ``trst_n`` are asynchronous and each passes a reset synchronizer, so either can be asserted alone at any time. The core's flops have a synchronous reset, so ``clk`` must run while ``rst_n`` is low. The TAP's controller, instruction and BIST control flops clear asynchronously, so ``trst_n`` acts with ``tck`` stopped.
+``rst_n`` and ``trst_n`` are asynchronous and each passes a reset synchronizer, so either can be asserted alone at any time. The core's flops have a synchronous reset, so ``clk`` must run while ``rst_n`` is low, and ``rst_n`` low across one rising edge of ``clk`` resets the core fully. The TAP's controller, instruction and BIST control flops clear asynchronously, so ``trst_n`` acts with ``tck`` stopped.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ All functional ports are synchronous to the rising edge of ``clk``. A transfer t
      - in
      - 1
      - north
-     - core reset, low active, asserted asynchronously, released synchronously inside
+     - core reset, low active, asserted asynchronously, released synchronously inside. ``rst_n`` low across one rising edge of ``clk`` resets the core fully
    * - ``in_valid``
      - in
      - 1
@@ -148,7 +148,7 @@ Ingress word
 
 The parser counts SYN and FIN into ``length``, as each takes one sequence number, so the slice does all its sequence arithmetic on ``seq`` and ``length`` alone. Spare flag bits are carried through to egress and have no effect.
 
-A configuration packet uses ``in_data[87:64]`` as a 24-bit register address and ``in_data[63:0]`` as 64 bits of write data. A read ignores the data bits. A word of kind 3 is accepted and discarded, has no other effect and is counted in ``REJECTED``.
+A configuration packet uses ``in_data[87:64]`` as a 24-bit register address and ``in_data[63:0]`` as 64 bits of write data. A read ignores the data bits. Its flag bits are ignored. A word of kind 3 is accepted and discarded, has no other effect and is counted in ``REJECTED``.
 
 Egress word
 -----------
@@ -218,7 +218,7 @@ A read response:
 Free notice
 -----------
 
-``free_data[31:0]`` is the handle. A handle is returned for a duplicate, for a future segment whose table row is taken (a drop), for a parked segment evicted by aging, and for every parked segment when BIST is started.
+``free_data[31:0]`` is the handle. A handle is returned for a duplicate, for a future segment whose table row is taken (a drop), for a parked segment evicted by aging, and for every parked segment when BIST is started. Free notices of duplicates and drops among ingress words leave in ingress order. Those of table duplicates, evictions and the BIST flush can come before or after them, and the free stream keeps no order against egress.
 
 Segment handling
 ----------------
@@ -234,7 +234,7 @@ Each flow has an expected sequence number E, an open bit, a FIN bit, a count of 
      - outcome
    * - closed flow, SYN
      - flow closed, SYN set
-     - opens the flow with E = seq + length, a new generation, a parked count of 0 and FIN clear, released with trim 0
+     - opens the flow with E = seq + length, a new generation, a parked count of 0 and FIN clear, released with trim 0 and status 0
    * - closed flow
      - flow closed, SYN clear
      - released untouched with status 1, counted in ``CLOSED``
@@ -251,7 +251,7 @@ Each flow has an expected sequence number E, an open bit, a FIN bit, a count of 
      - E before seq
      - parked, or freed as a drop when its table row holds another segment
 
-A zero-length segment with seq = E is released, and a zero-length future segment is parked like any other. An in-order or overlapping segment with FIN sets the flow's FIN bit, and one with RST closes the flow after it is released. A SYN that opens a flow and also carries FIN or RST is released first, and then sets FIN or closes the flow again. A SYN on an open flow is classified like any other segment. Segments of a closed flow start no search of the table.
+A zero-length segment with seq = E is released, and a zero-length future segment is parked like any other. A zero-length segment exactly 2^31 behind E is a duplicate. An in-order or overlapping segment with FIN sets the flow's FIN bit, and one with RST closes the flow after it is released. A SYN that opens a flow and also carries FIN or RST is released first, and then sets FIN or closes the flow again. A SYN on an open flow is classified like any other segment. Segments of a closed flow start no search of the table.
 
 A parked segment is released as soon as E reaches it, classified by the same table: it can come out in order, trimmed, or be freed as a duplicate when later segments already covered it. Releases of one flow leave in sequence order, and each release starts where the previous release of that flow ended (its trimmed start equals the E that the previous release left). A segment parked under an earlier generation of its flow (before an RST and a new SYN) is never released. It stays until aging evicts it or BIST flushes the table, and its handle is then freed.
 
@@ -265,7 +265,7 @@ Each row holds one segment. A future segment whose row is taken, by any flow, is
 Aging
 -----
 
-A 16-bit timestamp ``NOW`` advances once every 2^``tick_shift`` cycles. Each parked row records ``NOW`` when it is parked. While aging is enabled, a row whose age ``(NOW - stamp) mod 2^16`` is at least ``AGE_LIMIT`` is evicted and its handle is freed. A row stays due from the tick that its age reaches ``AGE_LIMIT`` until it is evicted, also where the age then wraps past 2^16 before the scan comes to it, for up to 2^17 ticks after its stamp. With the ingress idle and the free stream ready, the eviction comes within 1,024 cycles of the row reaching that age. A segment that is released, freed or re-parked in that row before the eviction is handled is never evicted by it.
+A 16-bit timestamp ``NOW`` advances once every 2^``tick_shift`` cycles. After a core reset ``NOW`` counts from 0 through the sweep. A write of ``tick_shift`` keeps ``NOW``, which next advances within 2^``tick_shift`` cycles of the write. Each parked row records ``NOW`` when it is parked. While aging is enabled, a row whose age ``(NOW - stamp) mod 2^16`` is at least ``AGE_LIMIT`` is evicted and its handle is freed. A row stays due from the tick that its age reaches ``AGE_LIMIT`` until it is evicted, also where the age then wraps past 2^16 before the scan comes to it, for up to 2^17 ticks after its stamp. With the ingress idle and the free stream ready, the row's handle leaves within 518 cycles of the row reaching that age when no other row is stale, and each eviction made ahead of it adds at most 6 cycles, so a whole table that falls due in one tick is evicted within 9,728 cycles with 6 banks and 15,872 with 10 (*tre_slice specification*, Aging and eviction). A segment that is released, freed or re-parked in that row before the eviction is handled is never evicted by it.
 
 Configuration registers
 -----------------------
@@ -403,7 +403,7 @@ Where requests meet
    * - egress or free stream stalled
      - nothing is lost. The stall reaches ``in_ready`` once the internal queues fill
    * - BIST started beside traffic
-     - ``in_ready`` falls within 8 cycles of ``clk`` after the rising edge of ``tck`` that leaves Update-DR (two synchronizer stages, three of the command pair, the request and the ready flop, and a cycle for a synchronizer that resolves late). Every accepted word is handled, then every parked segment is freed (and counted in ``EVICTED``), then the egress and free streams empty, then BIST runs. After the run (or an abort) every flow context is written to zero (closed, generation 0) and ``in_ready`` rises again. Counters, ``CONTROL``, ``AGE_LIMIT``, ``NOW`` and the BIST status are kept
+     - ``in_ready`` falls within 8 cycles of ``clk`` after the rising edge of ``tck`` that leaves Update-DR (two synchronizer stages, three of the command pair, the request and the ready flop, and a cycle for a synchronizer that resolves late). Every accepted word is handled, then every parked segment is freed (and counted in ``EVICTED``), then the egress and free streams empty, then BIST runs. After the run (or an abort) every flow context is written to zero (closed, generation 0) and ``in_ready`` rises again. Counters, ``CONTROL``, ``AGE_LIMIT`` and the BIST status are kept, and ``NOW`` counts on through the run
    * - a core reset alone
      - ``in_ready``, ``out_valid`` and ``free_valid`` fall as soon as ``rst_n`` falls, so no transfer happens at the first edge after it. Queued outputs, parked segments and flow contexts are lost, counters clear, and a BIST run in progress is aborted with its status cleared. The TAP keeps its state
    * - a TAP reset alone
@@ -433,7 +433,7 @@ The TAP follows the 1149.1 state machine with a 4-bit instruction register. Capt
    * - MBIST_CTRL
      - 1000
      - 2
-     - [0] start, [1] abort. Captures the current value, takes effect at Update-DR
+     - [0] start, [1] abort. Captures the current value, takes effect at the rising edge of ``tck`` that leaves Update-DR, half a cycle after the falling edge on which 1149.1 updates its registers, so a ``tck`` stopped in Update-DR holds the write back until it runs again
    * - MBIST_STATUS
      - 1001
      - 16

@@ -330,6 +330,8 @@ A bank reads the aging row only when its write queue is empty, its pending evict
 
 A stale row becomes the bank's pending eviction, with its flow, generation and handle. It waits until ingress has no word, and the lowest-numbered waiting bank is sent into S1. From then on the bank keeps the eviction and a live bit. A mark of its row clears the live bit, and the bit that decide reads looks through the mark in flight. Decide frees the handle only if the bit is still set when the eviction reaches it. Either way decide retires the eviction, which reaches the bank a cycle later, and only then may the bank scan again, so a bank never holds two evictions.
 
+With the ingress idle and the free stream ready, the aging of one row works out as follows. With no other row stale, every bank reads each row once every 512 cycles. In the worst phase a bank checked the row one cycle before the tick at which its age reaches ``AGE_LIMIT``, so it reads the row again 510 cycles after that tick and checks it in cycle 511. S1 takes the eviction in cycle 512, S2 and decide follow, the free queue raises ``free_valid`` from its own flop in cycle 517, and the notice leaves at the 518th edge after the tick. A bank that holds an eviction reads its next row 7 cycles after the stale read instead of 2, since the eviction is taken, passes S1, S2 and decide, and its retirement reaches the bank before it reads again. The row address waits for that bank, so the eviction keeps the scan of every bank back by 5 cycles. Evictions found in one row step enter S1 one a cycle, lowest bank first, so each keeps those behind it back by a cycle more. An eviction's commit writes its flow's context, and where queued writes fill a flow-context queue, S1 holds while that port writes, at most one cycle for each eviction's write. Over k evictions made ahead of a row these delays add at most 5 cycles for each row step that holds any, 1 for each eviction behind another in its step and 1 for each write, which is at most 6k cycles. A row's handle therefore leaves within 518 + 6k cycles of the tick. A whole table that falls due in one tick, 1,536 rows with 6 banks and 2,560 with 10, is evicted within 518 + 6 x 1,535 = 9,728 cycles and 518 + 6 x 2,559 = 15,872 cycles. A row stays due until 2^17 ticks after its stamp, longer than either, so no stale row is passed over.
+
 BIST drain
 ~~~~~~~~~~
 
