@@ -72,3 +72,4 @@ atpg_05,2026-12-23,c44d51a,production test,,,,,,,,release 2.2's pattern set: 630
 full14,2026-12-23,a962a5e,sign-off,0.072,0.000,0.012,,0,9478.7,63642,make signoff of release 2.2 from a clean checkout with build/ empty: synthesis and DEF identical to the working build's (34703278; e17770b7); SIGNOFF PASS with 29 checks passed (lock not applicable outside the project's folder; record included); stress 1.829; own checks pass: tap_reset; reset X; BIST through the TAP 3992 cycles; scan shift 776 to 777; capture 0 mismatches; IR 1.08%; SLVT 3.4%; floorplan; views within 1.26 ps; pins and outline as release 1.1's; hold margin 9.31 within 12 ps; hold cells 2322 (target met); equivalence; 22 runs of held context writes; 18 runs of the mends; pattern set byte for byte atpg_05's; both grade records accepted; replay of 6309 patterns and 18 serially with 0 mismatches; crosstalk reported failing setup and hold; 45 min
 rel8,2026-12-23,a962a5e,sign-off --release,0.072,0.000,0.012,,0,9478.7,63642,signoff run signoff/tre_slice_v22.toml --release on the build of full14 (clone moved beside the locked limits): SIGNOFF PASS with 30 checks passed; lock included; 22 min beside ci14
 ci14,2026-12-23,b7c177c,CI dry run,,,,,,,,.ci/run on a clean clone of the commit that records full14 with an empty HOME: make test passes in 17 min beside rel8 with the lock, design, bench, coverage and mutants of releases 2.1 and 2.2 through the sign-off command; placed netlist equivalent; floorplan check passes
+ci15,2026-12-23,ae3ac75,CI dry run,,,,,,,,.ci/run on a clean clone of release 2.3's documents commit with an empty HOME: make test passes in 11 min with the lock, design, bench, coverage and mutants of releases 2.1 and 2.2 through the sign-off command; placed netlist equivalent; floorplan check passes
