@@ -69,7 +69,26 @@ SP-ND    510           (not listed)  578           the serial grade credits fewe
 
 The causes are read from the class totals and the netlists' cell counts; the faults were not traced one by one.
 
+Forced-fault cross-check
+------------------------
+
+After the release was marked, ``make fault-check CPUS=0-7 SERIAL_THREADS=8`` ran on the build of run full14, whose netlist and pattern set are the working build's byte for byte. The capture and integrity part replayed its 239 sampled faults, 24 of them claimed undetected, on the 6,307 capture patterns in 2,225 s::
+
+    fault check: sample 239, claimed undetected 24 replayed on 6307 capture patterns, capture jobs 151525 (74132 taken from the fault-free capture), serial runs 87, tester-order runs 0, agree 239, disagree 0, missing 0, possibly 6, fault-free capture patterns 6307 clean of 6307, 2225 s
+    FAULT CHECK PASS
+
+The serial part ran the serial grade again in that build and shifted 40 sampled faults of it (30 SG-DT, 5 SG-ND, 5 SG-PT) through the scan ports in the tester's order, over every pattern up to 633, in 1,109 s::
+
+    fault check: sample 40, claimed undetected 0 replayed on 6307 capture patterns, capture jobs 0 (0 taken from the fault-free capture), serial runs 0, tester-order runs 40 through pattern 633, agree 40, disagree 0, missing 0, possibly 5
+    FAULT CHECK PASS
+
+The possible ones are claims of PT, SP-ND and SG-PT faults whose forced runs show only unknowns where the claim expects them. The make target then stopped at the BIST part, which needs the BIST grade's own results and that build had only read its record, so ``make bist-grade-check`` ran on the working build, where the grade ran::
+
+    bist check: 120 agree, 0 disagree
+
+Every claim class, capture and integrity, serial and BIST, has reached its verdict on release 2.2, with no disagreement.
+
 What was not run
 ----------------
 
-The forced-fault cross-check (``make fault-check``), the BIST grade's cross-check on the release RTL (``make bist-grade-check``) and the RTL replays (``make rtl-replay rtl-replay-mutant``) were not run on release 2.2's set. Transition faults are not graded, as before.
+The RTL replays (``make rtl-replay rtl-replay-mutant``) were not run on release 2.2's set. Transition faults are not graded, as before.

@@ -73,3 +73,4 @@ full14,2026-12-23,a962a5e,sign-off,0.072,0.000,0.012,,0,9478.7,63642,make signof
 rel8,2026-12-23,a962a5e,sign-off --release,0.072,0.000,0.012,,0,9478.7,63642,signoff run signoff/tre_slice_v22.toml --release on the build of full14 (clone moved beside the locked limits): SIGNOFF PASS with 30 checks passed; lock included; 22 min beside ci14
 ci14,2026-12-23,b7c177c,CI dry run,,,,,,,,.ci/run on a clean clone of the commit that records full14 with an empty HOME: make test passes in 17 min beside rel8 with the lock, design, bench, coverage and mutants of releases 2.1 and 2.2 through the sign-off command; placed netlist equivalent; floorplan check passes
 ci15,2026-12-23,ae3ac75,CI dry run,,,,,,,,.ci/run on a clean clone of release 2.3's documents commit with an empty HOME: make test passes in 11 min with the lock, design, bench, coverage and mutants of releases 2.1 and 2.2 through the sign-off command; placed netlist equivalent; floorplan check passes
+fault_05,2026-12-23,a962a5e,forced-fault cross-check,,,,,,,,release 2.2's set on the build of full14: capture and integrity 239 agree (6 possibly) in 2225 s; serial grade 40 agree (5 possibly) over 634 patterns in the tester's order in 1109 s; FAULT CHECK PASS in both parts; BIST 120 agree on the working build
