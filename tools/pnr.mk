@@ -21,3 +21,6 @@ PNR_MESSAGES = $(FLOW_ROOT)/tools/messages.tcl
 # list of nets that switching neighbours can throw
 PNR_CROSSTALK = $(FLOW_ROOT)/tools/crosstalk.tcl
 PNR_CROSSTALK_SPOIL = $(FLOW_ROOT)/tools/crosstalk_spoil.tcl
+
+# Routed repair with the router's crosstalk terms, for release 2.4's ECO
+PNR_CROSSTALK_ECO = $(FLOW_ROOT)/tools/crosstalk_eco.tcl
