@@ -24,11 +24,13 @@ include tools/v22.mk
 include tools/netlist_bench.mk
 include scripts/worst_paths.mk
 include scripts/crosstalk.mk
+include crosstalk/crosstalk.mk
+include tools/v24.mk
 
 # Production patterns of the release's layout: the pattern set is made from
 # the chain description, and the hand-off's STIL and test description from
-# it. The release is 2.2 unless RELEASE=2.0 or RELEASE=2.1 is given.
-RELEASE ?= 2.2
+# it. The release is 2.4 unless RELEASE=2.0, 2.1 or 2.2 is given.
+RELEASE ?= 2.4
 ifeq ($(RELEASE),2.0)
 RELEASE_PREFIX := V2
 RELEASE_TARGET := v2
@@ -38,8 +40,11 @@ RELEASE_TARGET := v21
 else ifeq ($(RELEASE),2.2)
 RELEASE_PREFIX := V22
 RELEASE_TARGET := v22
+else ifeq ($(RELEASE),2.4)
+RELEASE_PREFIX := V24
+RELEASE_TARGET := v24
 else
-$(error RELEASE must be 2.0, 2.1 or 2.2)
+$(error RELEASE must be 2.0, 2.1, 2.2 or 2.4)
 endif
 
 RELEASE_VIEWS := $(RELEASE_TARGET)-views
@@ -64,7 +69,7 @@ include atpg/bist.mk
 include tools/atpg_bist.mk
 
 .PHONY: help test ci model-check bench-signoff early floorplan-check place-checks signoff own-checks release-1.0 \
-	release-1.1 release-2.0 release-2.1 views pattern-checks
+	release-1.1 release-2.0 release-2.1 release-2.2 views pattern-checks
 
 help:
 	@echo "make test        what CI runs: model, bench, mutants, placement, equivalence, early sign-off, floorplan"
@@ -72,9 +77,10 @@ help:
 	@echo "make flow-place  floorplan, scan and global placement into build/flow"
 	@echo "make equiv       placed netlist against the RTL"
 	@echo "make model       Murphi models (outside CI)"
-	@echo "make views       hand-off of release 2.2, with the pattern set, into build/v22/views (RELEASE=2.1 or 2.0: build/v21, build/v2)"
+	@echo "make views       hand-off of release 2.4, with the pattern set, into build/v24/views (RELEASE=2.2, 2.1 or 2.0: build/v22, build/v21, build/v2)"
 	@echo "make views-check LEF pins and timing models against the routed layout"
-	@echo "make signoff     release 2.2: its layout signed off, its pattern set made and checked (RELEASE=2.1 or 2.0: that release)"
+	@echo "make signoff     release 2.4: its layout signed off, its pattern set made and checked (RELEASE=2.2, 2.1 or 2.0: that release)"
+	@echo "make release-2.2 release 2.2 alone: its layout signed off, its pattern set made and checked"
 	@echo "make release-2.1 release 2.1 alone: its layout signed off, its pattern set made and checked"
 	@echo "make release-2.0 release 2.0 alone: its layout signed off, its pattern set made and checked"
 	@echo "make release-1.1 release 1.1 alone: release 1.0 rebuilt, the ECO on it, its sign-off and checks"
@@ -85,6 +91,7 @@ help:
 	@echo "make bist-grade  memory BIST grade of every macro-pin fault on the routed netlist"
 	@echo "make bist-grade-check bist-grade-bad  the grade against sampled faults on the release RTL, and a spoiled grade refused"
 	@echo "make crosstalk   setup and hold with the delay of switching neighbours, and the nets they can throw"
+	@echo "make v24-eco v24-route v24-final v24-own-checks v24-signoff  release 2.4's steps: the crosstalk ECO on release 2.2's routed layout"
 	@echo "make v22-synth v22-place v22-route v22-final v22-own-checks v22-signoff  release 2.2's steps (v21-*, v2-* for 2.1, 2.0)"
 	@echo "make v22-mend-bench v22-mend-before  the runs of release 2.2's mends, and each of them failing on release 2.1"
 
@@ -197,10 +204,13 @@ signoff: $(RELEASE_TARGET)-final $(RELEASE_VIEWS)
 	cat $(RELEASE_DIR)/pattern_checks.log; \
 	exit $$status
 
-# Releases 2.0 and 2.1 on their own: each one's whole sign-off with its
+# Releases 2.0, 2.1 and 2.2 on their own: each one's whole sign-off with its
 # pattern set
 release-2.0:
 	$(MAKE) --no-print-directory signoff RELEASE=2.0
 
 release-2.1:
 	$(MAKE) --no-print-directory signoff RELEASE=2.1
+
+release-2.2:
+	$(MAKE) --no-print-directory signoff RELEASE=2.2
