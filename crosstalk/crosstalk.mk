@@ -103,12 +103,13 @@ V24_CROSSTALK_MISS = { echo "crosstalk analysis of release 2.4 failed its bounds
 
 $(eval $(call release_checks,V24,v24,2.4))
 
-# Hold cells by stage: release 2.2's stages, then the ECO's database
+# Hold cells by stage: release 2.2's stages, then the ECO's two sessions.
+# The bist session's log goes unread, since it added no hold cell there.
 V24_HOLD_VARS = HOLD_STAGES='place=$(V22_RESULTS)/3_place.odb tree=$(V22_RESULTS)/4_cts.odb \
   global_route=$(V22_RESULTS)/5_1_grt.odb routed_repair=$(V22_RESULTS)/5_2_route.odb \
   fill=$(V22_RESULTS)/6_final.odb crosstalk_func=$(V24_RESULTS)/5_9_crosstalk_eco_func.odb \
   crosstalk_bist=$(V24_RESULTS)/6_final.odb' \
   HOLD_LOGS='tree=$(V22_LOGS)/4_1_cts.log global_route=$(V22_LOGS)/5_1_grt.log \
-  routed_repair=$(V22_LOGS)/5_2_route_repair.log crosstalk_func=$(V24_LOGS)/5_9_crosstalk_eco_func.log \
-  crosstalk_bist=$(V24_ECO_LOG)' HOLD_DELAY_POLICY='*:HB*xp67_ASAP7_75t_*' \
+  routed_repair=$(V22_LOGS)/5_2_route_repair.log crosstalk_func=$(V24_LOGS)/5_9_crosstalk_eco_func.log' \
+  HOLD_DELAY_POLICY='*:HB*xp67_ASAP7_75t_*' \
   HOLD_SIGNOFF=$(V24_SIGNOFF_OUT) HOLD_OUT=$(V24_DIR)/hold
