@@ -104,3 +104,24 @@ tre_slice-v22,setup_slack_ns,0.071972
 tre_slice-v22,synth_cells,49996
 tre_slice-v22,timed_endpoints,117221
 tre_slice-v22,wire_length_um,955138
+tre_slice-v24,bench_chain_cycles_per_release,3
+tre_slice-v24,bench_cycles,7356
+tre_slice-v24,bench_farahead_cycles_per_descriptor,1.926
+tre_slice-v24,bench_ingress_cycles_per_descriptor,1.637
+tre_slice-v24,bench_inorder_cycles_per_descriptor,1.001
+tre_slice-v24,bench_storm_end_ns,6842
+tre_slice-v24,bench_storm_start_ns,691
+tre_slice-v24,bench_stress_cycles_per_descriptor,1.829
+tre_slice-v24,cell_area_um2,9493.1
+tre_slice-v24,core_area_um2,38882.7
+tre_slice-v24,die_area_um2,40000
+tre_slice-v24,excepted_endpoints,90
+tre_slice-v24,exceptions,20
+tre_slice-v24,hold_slack_ns,0.011306
+tre_slice-v24,max_delays_ns,1.25
+tre_slice-v24,period_ns,1.25
+tre_slice-v24,power_mw,70.0162
+tre_slice-v24,setup_slack_ns,0.071972
+tre_slice-v24,synth_cells,49996
+tre_slice-v24,timed_endpoints,117221
+tre_slice-v24,wire_length_um,959494
