@@ -184,6 +184,7 @@ pattern-checks: views
 	@failed=""; \
 	$(MAKE) --no-print-directory stil-roundtrip || failed="$$failed stil-roundtrip"; \
 	$(MAKE) --no-print-directory atpg-untestable-check || failed="$$failed untestable-check"; \
+	$(if $(BIST_DRIVER_GRADE_RECORD),$(MAKE) --no-print-directory bist-driver-report-bad || failed="$$failed driver-report-bad";) \
 	$(MAKE) --no-print-directory replay CPUS=$(PATTERN_CPUS) REPLAY_JOBS=$(PATTERN_JOBS) || failed="$$failed replay"; \
 	sha256sum $(ATPG_NETLIST) $(ATPG_PATTERN_DIR)/patterns.txt $(STIL_FILE); \
 	if [ -n "$$failed" ]; then echo "pattern checks failed:$$failed"; exit 1; fi; \

@@ -145,3 +145,25 @@ bist-grade-bad: bist-grade-rtl-runs
 	@echo "bist-grade-bad: the check refused both spoiled claims"
 
 .PHONY: bist-conditions bist-power-up bist-grade-rtl-runs bist-grade-check bist-grade-bad
+
+# Cells that drive a macro input pin alone (hold and repair buffers). Their
+# faults are the scan test's UM, and memory BIST sees them as the pin's own,
+# so each runs alone with the force on its netlist net, under both variants.
+BIST_DRIVER_DIR := $(BIST_GRADE_DIR)/drivers
+BIST_DRIVER_STATUS ?= $(ATPG_PATTERN_DIR)/status.txt
+BIST_DRIVERS = python3 atpg/bist_drivers.py
+
+bist-driver-grade: bist-grade-setup
+	@test -f $(BIST_GRADE_LIMIT) || { echo "missing $(BIST_GRADE_LIMIT): make bist-grade-good first"; exit 1; }
+	$(BIST_DRIVERS) select --model $(ATPG_MODEL_DIR)/model.txt --faults $(BIST_GRADE_FAULTS) \
+		--status $(BIST_DRIVER_STATUS) --netlist $(BIST_GRADE_NETLIST) --out $(BIST_DRIVER_DIR)/drivers.txt
+	$(BIST_DRIVERS) bench --drivers $(BIST_DRIVER_DIR)/drivers.txt --description $(BIST_GRADE_DESCRIPTION) \
+		--limit $(BIST_GRADE_LIMIT) --out $(BIST_DRIVER_DIR)
+	cp $(BIST_GRADE_DIR)/netlist/bist_tap.svh $(BIST_DRIVER_DIR)/
+	$(call bist_grade_batch,$(BIST_DRIVER_DIR)/grade.lanes,$(BIST_DRIVER_DIR)/grade,$(BIST_DRIVER_DIR),\
+		$(BIST_GRADE_SOURCES))
+	$(BIST_DRIVERS) judge --drivers $(BIST_DRIVER_DIR)/drivers.txt --description $(BIST_GRADE_DESCRIPTION) \
+		--limit $(BIST_GRADE_LIMIT) --plan $(BIST_DRIVER_DIR)/grade.plan --batch $(BIST_DRIVER_DIR)/grade \
+		--netlist $(BIST_GRADE_NETLIST) --out $(BIST_DRIVER_DIR)/grade.txt --summary $(BIST_DRIVER_DIR)/summary.txt
+
+.PHONY: bist-driver-grade

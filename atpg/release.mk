@@ -17,16 +17,22 @@ GRADE_RECORD_DIR := atpg/grades$(ATPG_RELEASE_FOLDER)
 BIST_GRADE_RECORD := $(GRADE_RECORD_DIR)/bist.txt
 SERIAL_GRADE_RECORD := $(GRADE_RECORD_DIR)/serial.txt
 
+# Release 2.4 also credits the faults of the cells that drive a macro input
+# pin alone, where memory BIST detects them. Earlier releases have no such
+# record and keep their figures.
+BIST_DRIVER_GRADE_RECORD := $(if $(filter 2.4,$(ATPG_RELEASE)),$(GRADE_RECORD_DIR)/bist-driver.txt)
+BIST_DRIVER_REPORT = $(if $(BIST_DRIVER_GRADE_RECORD),--bist-driver-grade $(BIST_DRIVER_GRADE_RECORD))
+
 # Classes, coverage, units, groups and tester time, for the scan test and
 # for the production test with memory BIST. The STIL checksum goes in, so
 # the report follows the written file.
 $(ATPG_REPORT): $(ATPG_PATTERN_DIR)/status.txt $(STIL_FILE) $(ATPG_REPORT_DIR)/groups.json atpg/report.py \
-		$(BIST_GRADE_RECORD) $(SERIAL_GRADE_RECORD)
+		$(BIST_GRADE_RECORD) $(SERIAL_GRADE_RECORD) $(BIST_DRIVER_GRADE_RECORD)
 	python3 atpg/report.py --faults $(ATPG_FAULTS) --status $(ATPG_PATTERN_DIR)/status.txt \
 		--clock $(ATPG_MODEL_DIR)/clock_faults.txt --patterns $(ATPG_PATTERN_DIR)/patterns.txt \
 		--stil $(STIL_FILE) --run-log $(ATPG_PATTERN_DIR)/run.log --groups $(ATPG_REPORT_DIR)/groups.json \
 		--shift-grade $(SERIAL_GRADE_RECORD) --netlist $(ATPG_NETLIST) \
-		--bist-grade $(BIST_GRADE_RECORD) --bist-netlist $(RELEASE_ROUTED_NETLIST) \
+		--bist-grade $(BIST_GRADE_RECORD) --bist-netlist $(RELEASE_ROUTED_NETLIST) $(BIST_DRIVER_REPORT) \
 		--json $@ --text $(ATPG_REPORT_DIR)/report.txt
 	@cat $(ATPG_REPORT_DIR)/report.txt
 
@@ -69,12 +75,43 @@ bist-grade-record:
 		--netlist $(BIST_GRADE_NETLIST) --out $(GRADE_BUILD_DIR)/bist.txt
 	$(call grade_record_compare,bist.txt)
 
+bist-driver-grade-record:
+	python3 atpg/grade_record.py bist --grade $(BIST_DRIVER_DIR)/grade.txt --limit $(BIST_GRADE_LIMIT) \
+		--netlist $(BIST_GRADE_NETLIST) --made-by "make bist-driver-grade-record" --out $(GRADE_BUILD_DIR)/bist-driver.txt
+	$(call grade_record_compare,bist-driver.txt)
+
 serial-grade-record:
 	python3 atpg/grade_record.py serial --status $(SERIAL_DIR)/status.txt --netlist $(SERIAL_NETLIST) \
 		--patterns $(SERIAL_PATTERNS) --out $(GRADE_BUILD_DIR)/serial.txt
 	$(call grade_record_compare,serial.txt)
 
-.PHONY: atpg-report bist-grade-record serial-grade-record
+.PHONY: atpg-report bist-grade-record bist-driver-grade-record serial-grade-record
+
+# The report must refuse a drivers' record that credits a fault outside UM:
+# the committed record with one fault of the pattern set's DT added
+BIST_DRIVER_BAD_DIR = $(ATPG_RELEASE_DIR)/driver_bad
+
+bist-driver-report-bad: $(ATPG_PATTERN_DIR)/status.txt $(STIL_FILE) $(ATPG_REPORT_DIR)/groups.json \
+		$(BIST_GRADE_RECORD) $(SERIAL_GRADE_RECORD) $(BIST_DRIVER_GRADE_RECORD)
+	@test -n "$(BIST_DRIVER_GRADE_RECORD)" || { echo "release $(ATPG_RELEASE) has no drivers' record"; exit 1; }
+	@mkdir -p $(BIST_DRIVER_BAD_DIR)
+	cp $(BIST_DRIVER_GRADE_RECORD) $(BIST_DRIVER_BAD_DIR)/bist-driver.txt
+	awk '$$2 == "DT" { print $$1 " MB - spoiled,old=DT,through=DT"; exit }' $(ATPG_PATTERN_DIR)/status.txt \
+		>> $(BIST_DRIVER_BAD_DIR)/bist-driver.txt
+	@if python3 atpg/report.py --faults $(ATPG_FAULTS) --status $(ATPG_PATTERN_DIR)/status.txt \
+		--clock $(ATPG_MODEL_DIR)/clock_faults.txt --patterns $(ATPG_PATTERN_DIR)/patterns.txt \
+		--stil $(STIL_FILE) --run-log $(ATPG_PATTERN_DIR)/run.log --groups $(ATPG_REPORT_DIR)/groups.json \
+		--shift-grade $(SERIAL_GRADE_RECORD) --netlist $(ATPG_NETLIST) \
+		--bist-grade $(BIST_GRADE_RECORD) --bist-netlist $(RELEASE_ROUTED_NETLIST) \
+		--bist-driver-grade $(BIST_DRIVER_BAD_DIR)/bist-driver.txt \
+		--json $(BIST_DRIVER_BAD_DIR)/report.json --text $(BIST_DRIVER_BAD_DIR)/report.txt \
+		> $(BIST_DRIVER_BAD_DIR)/report.log 2>&1; then \
+		echo "the report took a drivers' record that credits a DT fault"; exit 1; fi
+	@grep -q "which a MB grade cannot move" $(BIST_DRIVER_BAD_DIR)/report.log || { cat $(BIST_DRIVER_BAD_DIR)/report.log; exit 1; }
+	@tail -1 $(BIST_DRIVER_BAD_DIR)/report.log
+	@echo "bist-driver-report-bad: the report refused the spoiled record"
+
+.PHONY: bist-driver-report-bad
 
 # The release's coverage against release 2.0's: neither collapsed test
 # coverage may fall, and every class that moves by more than the limit, in

@@ -165,13 +165,16 @@ MOVES = {
     "MB": {"MP"},
 }
 
+# The BIST grade of the cells that drive a macro pin alone takes UM faults only
+DRIVER_MOVES = {"UM"}
+
 
 def sha256_of(path):
     with open(path, "rb") as handle:
         return hashlib.sha256(handle.read()).hexdigest()
 
 
-def read_grade(path, code, faults, codes, inputs):
+def read_grade(path, code, faults, codes, inputs, allowed=None):
     """Representatives that a later simulation saw detected, and the class each came from. The grade's
     header names the checksum of every input it was made on, which must be that of the file given here."""
     moved = {}
@@ -195,7 +198,7 @@ def read_grade(path, code, faults, codes, inputs):
                 fail("%s:%d: fault %d is not a representative" % (path, number, fid))
             if fields[1] != code:
                 fail("%s:%d: class %s where this grade gives %s" % (path, number, fields[1], code))
-            if codes[fid] not in MOVES[code]:
+            if codes[fid] not in (allowed or MOVES[code]):
                 fail("%s:%d: fault %d is %s, which a %s grade cannot move" % (path, number, fid, codes[fid], code))
             if code == "SP-TS" and faults[fid]["class"] != "scan_path":
                 fail("%s:%d: fault %d is not on the scan path" % (path, number, fid))
@@ -366,6 +369,7 @@ def main():
     parser.add_argument("--shift-grade", help="scan-path faults that the serial grade of the tester's shift detects")
     parser.add_argument("--bist-grade", help="macro-pin faults that the memory BIST grade detects")
     parser.add_argument("--netlist", help="netlist the serial grade must have been made on")
+    parser.add_argument("--bist-driver-grade", help="faults of cells that drive a macro pin alone, detected by memory BIST")
     parser.add_argument("--bist-netlist", help="netlist, with its physical cells, that the BIST grade ran on")
     parser.add_argument("--setup-cycles", type=int, default=9, help="vectors of the STIL test_setup")
     parser.add_argument("--period-ns", type=float, default=10.0)
@@ -387,6 +391,8 @@ def main():
     # serial grade of the tester's shift. The production test adds memory BIST.
     moved = {}
     scan_codes = dict(codes)
+    if args.bist_driver_grade and not args.bist_grade:
+        fail("the drivers' BIST grade goes with the macro-pin grade")
     if (args.shift_grade and not args.netlist) or (args.bist_grade and not args.bist_netlist):
         fail("a grade needs the netlist it was made on")
     if args.shift_grade:
@@ -397,6 +403,12 @@ def main():
     production_codes = dict(scan_codes)
     if args.bist_grade:
         moved["MB"] = read_grade(args.bist_grade, "MB", faults, scan_codes, {"netlist": args.bist_netlist})
+        if args.bist_driver_grade:
+            drivers = read_grade(args.bist_driver_grade, "MB", faults, scan_codes, {"netlist": args.bist_netlist},
+                                 DRIVER_MOVES)
+            if set(drivers) & set(moved["MB"]):
+                fail("%s credits faults that the macro-pin grade credits too" % args.bist_driver_grade)
+            moved["MB"].update(drivers)
         for fid in moved["MB"]:
             production_codes[fid] = "MB"
     scan = summarize(faults, scan_codes, units, group_sites)
