@@ -1,12 +1,12 @@
 tre_slice integration notes
 ===========================
 
-The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Release 2.2, the present hand-off, is a new layout of the design with held flow-context writes and five faults of release 2.1 mended, with release 1.1's pins and outline (``make v22-lef-match``, run full14). Its clock insertion delays and port budget origins are generated from its own timing models and included as written, with the command that made them. The tables of releases 2.0 and 2.1 stay in the repository beside them (``integration_figures_2.0.inc``, ``integration_figures_2.1.inc``). Every other figure that depends on a layout names the release and run it was measured on, and the corner. Release 1.1 is an ECO on release 1.0's layout that changes only the TAP's reset (run eco_01), so a figure of release 1.0 holds for release 1.1 too.
+The stream processor places eight copies of ``tre_slice`` side by side, one for each pair of 100G ports. Each copy is a hardened block of 400 by 100 um with the parser to its north and the stream processor core to its south. This page gives what chip integration needs beyond *tre_slice interface*. Release 2.4, the present hand-off, is release 2.2's layout (held flow-context writes, five faults of release 2.1 mended) with an ECO that resizes cells and pads hold against crosstalk, and keeps release 1.1's pins and outline (``make v24-lef-match``, run full16). Its clock insertion delays and port budget origins are generated from its own timing models and included as written, with the command that made them. The tables of releases 2.0, 2.1 and 2.2 stay in the repository beside them (``integration_figures_2.0.inc``, ``integration_figures_2.1.inc``, ``integration_figures_2.2.inc``). Every other figure that depends on a layout names the release and run it was measured on, and the corner. Release 1.1 is an ECO on release 1.0's layout that changes only the TAP's reset (run eco_01), so a figure of release 1.0 holds for release 1.1 too.
 
 Views
 -----
 
-``make views RELEASE=2.0`` writes release 2.0's hand-off into ``build/v2/views``: the views of its layout, the production pattern set as STIL and the test description that names it. ``RELEASE=2.1`` writes release 2.1's into ``build/v21/views``, and without ``RELEASE`` the same target writes release 2.2's into ``build/v22/views``. ``make views-1.0`` writes release 1.0's views into ``build/views``, and ``make views-check`` holds the LEF and the timing models against the layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
+``make views RELEASE=2.0`` writes release 2.0's hand-off into ``build/v2/views``: the views of its layout, the production pattern set as STIL and the test description that names it. ``RELEASE=2.1`` and ``RELEASE=2.2`` write release 2.1's and 2.2's into ``build/v21/views`` and ``build/v22/views``, and without ``RELEASE`` the same target writes release 2.4's into ``build/v24/views``. ``make views-1.0`` writes release 1.0's views into ``build/views``, and ``make views-check`` holds the LEF and the timing models against the layout (see *tre_slice checks of our own*). None of the views is committed, since each is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ Each corner is written in a session of its own, so that no arc of one corner's m
 
 The kit's extraction rules describe one corner only, so the three SPEF files come from the same extraction and are equal. In release 1.0 (run full6) every one of the 69,437 nets has the same total capacitance in all three, and the summed resistance differs on three nets by less than 0.005%, where the extraction numbered their internal nodes in another order. The corners differ in the cell libraries alone. The SRAM macros have a typical view only, which every corner uses, so their figures at SS and FF are estimates.
 
-The views' SPEF comes from the router's extraction, which is not the one that sign-off runs. On release 1.0's trial layout route_05 it gives 8% more capacitance in total than sign-off's extraction in run full4 (16% more on the median net) and about a third more resistance on the median net, so the models and the figures below are somewhat pessimistic against sign-off's timing. On release 2.2's layout (run full14) ``make views-check`` found every figure of the three models within 1.26 ps (SS), 0.58 ps (TT) and 0.43 ps (FF) of the block's own timing from the same SPEF.
+The views' SPEF comes from the router's extraction, which is not the one that sign-off runs. On release 1.0's trial layout route_05 it gives 8% more capacitance in total than sign-off's extraction in run full4 (16% more on the median net) and about a third more resistance on the median net, so the models and the figures below are somewhat pessimistic against sign-off's timing. On release 2.4's layout (run full16) ``make views-check`` found every figure of the three models within 1.26 ps (SS), 0.58 ps (TT) and 0.42 ps (FF) of the block's own timing from the same SPEF.
 
 The mode constraints are the ones that sign-off reads, drivers included. Release 2.2's void the timing from a rising edge of ``tck`` to ``tdo``: ``tdo`` leaves a latch that opens on the falling edge, and the only such path is the release of the TAP's reset into the gate that clears ``tdo``, which comes when the latch already holds 0. ``shift`` and ``capture`` hold both resets high by case analysis and time ``tck`` at 100 MHz with ``scan_clk``.
 
@@ -44,7 +44,7 @@ Clock insertion delay
 
 ``clk`` enters at the centre of the north edge and reaches the test clock mux in the middle of the strip, where the core tree starts. ``scan_clk`` enters on the west edge and travels to the same mux, and ``tck`` drives the TAP column at the west end. Every figure below counts from an ideal edge at the slice's pin, since the models and the block's own timing are both read without the port drivers, and no figure mixes two corners.
 
-.. include:: integration_figures_2.2.inc
+.. include:: integration_figures_2.4.inc
    :start-after: .. clock-insertion-start
    :end-before: .. clock-insertion-end
 
@@ -59,7 +59,7 @@ The specification's port budgets count from the mean clock arrival at the slice'
 
 With one corner loaded the nearest register differs from corner to corner, so the origin is given at each corner, and the hand-off constraints name the one found at SS. They also place a BUFx2 driver on every input, clocks included, so the origin that sign-off uses lies later than the mean arrival by that driver's delay (33 ps for ``clk`` at SS, measured on release 1.0's trial layout route_05).
 
-.. include:: integration_figures_2.2.inc
+.. include:: integration_figures_2.4.inc
    :start-after: .. port-budgets-start
    :end-before: .. port-budgets-end
 
@@ -68,7 +68,7 @@ With one corner loaded the nearest register differs from corner to corner, so th
 Pins and layers
 ---------------
 
-These are release 1.1's pins, which releases 2.0, 2.1 and 2.2 keep exactly (``make v2-lef-match``, run full12, ``make v21-lef-match``, run full13, and ``make v22-lef-match``, run full14). Releases 2.1 and 2.2 place every signal port at its place in release 1.1's abstract in their floorplans. Signal pins are 24 by 84 nm, at the die edge. The supply pins are the M9 straps, which the bumps feed.
+These are release 1.1's pins, which releases 2.0, 2.1, 2.2 and 2.4 keep exactly (``make v2-lef-match``, run full12, ``make v21-lef-match``, run full13, ``make v22-lef-match``, run full14, and ``make v24-lef-match``, run full16). Releases 2.1 and 2.2 place every signal port at its place in release 1.1's abstract in their floorplans. Signal pins are 24 by 84 nm, at the die edge. The supply pins are the M9 straps, which the bumps feed.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ Bumps and IR drop
 
 VDD and VSS come down from bumps at a 50 um pitch, alternating in both directions, each on a 16 um pad. Over the slice that is a grid of eight columns and two rows, with bump centres at x = 25, 75, ... 375 um and y = 25 and 75 um, VDD where the column and row numbers, counted from 0 at the south-west bump, add up to an even number. Each pad covers at least two M9 straps of its own net, and the M8 and M9 straps carry the current down to the block's own grid on M1, M2 and M5 to M7.
 
-The specification's IR limit is 3% per rail at 1.25 times the larger of the reordering storm and BIST on all macros, with each 256x128 macro counted at 4 mW and each 256x64 at 2 mW. On release 2.2's layout (run full14) the block's own check found a worst static drop of 1.08% on VDD at 1.25 times the storm, with activity simulated on the routed netlist, and sign-off read 0.45% on its workload. The chip's own grid and bumps add their drop to the block's, so the top may spend about 1.92% of the supply, the limit less the block's worse figure, from its supply to the bump.
+The specification's IR limit is 3% per rail at 1.25 times the larger of the reordering storm and BIST on all macros, with each 256x128 macro counted at 4 mW and each 256x64 at 2 mW. On release 2.4's layout (run full16) the block's own check found a worst static drop of 1.08% on VDD at 1.25 times the storm, with activity simulated on the routed netlist, and sign-off read 0.45% on its workload. The chip's own grid and bumps add their drop to the block's, so the top may spend about 1.92% of the supply, the limit less the block's worse figure, from its supply to the bump.
 
 Resets
 ------
@@ -132,7 +132,7 @@ Production test
 
 The slice is tested by full scan and by memory BIST through the TAP. Both are described for the tester in ``tre_slice_test.json``, which ``make views`` writes from the chains as the routed layout wires them, and the scan patterns are in ``tre_slice.stil``, which the test description names with its pattern count, checksum and tester time. From release 1.3 the test description also gives the production test's steps with their tester times, its coverage with and without the BIST credit, what it leaves uncovered, and the port levels that the BIST step needs (``production_test`` and ``tap.bist.conditions``). The netlist simulations of scan shift, scan capture and BIST read their chains and TAP instructions from the test description, and the pattern replay reads the STIL file, so what is handed over is what they proved.
 
-A part is tested in this order, with the tester times of release 2.2's pattern set (record atpg_05) at the 100 MHz shift clock and a 50 MHz ``tck``:
+A part is tested in this order, with the tester times of release 2.4's pattern set (record atpg_06) at the 100 MHz shift clock and a 50 MHz ``tck``:
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +149,9 @@ A part is tested in this order, with the tester times of release 2.2's pattern s
      - 15.6 us
      - every chain's shift path, the scan-enable tree, the lockup latch and the scan ports
    * - stuck-at scan patterns
-     - 6,307
-     - 4,907,623
-     - 49.1 ms
+     - 6,346
+     - 4,937,965
+     - 49.4 ms
      - the logic between the chains, and over the tester's shift the scan-enable pins of the scan cells (below)
    * - memory BIST through the TAP
      - 1 run
@@ -164,7 +164,7 @@ The two scan steps are one STIL file and one tester run. The integrity patterns 
 Coverage
 ~~~~~~~~
 
-The faults are single stuck-at faults on every pin of every logic cell and macro and on the ports of the routed netlist, 529,760 in all and 335,606 after collapsing in release 2.2. Test coverage leaves out only the faults that no test can detect under the test constants: unused, tied, blocked by a tie, and proved redundant. Faults that only the unknown functional inputs or the unstrobed outputs hide stay in the denominator. The figures come from record atpg_05, collapsed, with release 2.1's of record atpg_04 in brackets:
+The faults are single stuck-at faults on every pin of every logic cell and macro and on the ports of the routed netlist, 529,852 in all and 335,638 after collapsing in release 2.4. Test coverage leaves out only the faults that no test can detect under the test constants: unused, tied, blocked by a tie, and proved redundant. Faults that only the unknown functional inputs or the unstrobed outputs hide stay in the denominator. The figures come from record atpg_06, collapsed, with release 2.2's of record atpg_05 in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +175,15 @@ The faults are single stuck-at faults on every pin of every logic cell and macro
      - fault coverage
      - against the 98% bar
    * - scan test: chain integrity and the scan patterns, with the faults that the tester's shift shows
-     - 97.05% (97.09%)
-     - 86.37% (86.57%)
+     - 97.04% (97.05%)
+     - 86.36% (86.37%)
      - not met
    * - production test: the scan test and memory BIST, an estimate
-     - 98.47% (98.51%)
-     - 87.63% (87.84%)
+     - 98.58% (98.47%)
+     - 87.73% (87.63%)
      - met (judged here)
 
-The 98% production bar is judged on the production test. Its memory BIST credit is an estimate, because it rests on the macros' simulation models, which are not characterized. The BIST credit holds only under the port conditions of Memory BIST below.
+The 98% production bar is judged on the production test. Its memory BIST credit is an estimate, because it rests on the macros' simulation models, which are not characterized. From release 2.4 it also takes the faults of the cells that drive a macro input pin alone (hold and repair buffers), each forced and run through the BIST alone under both read models of the macros: 330 of 340 are detected (record atpg_06). The BIST credit holds only under the port conditions of Memory BIST below.
 
 Scan
 ~~~~
@@ -211,7 +211,7 @@ In scan test ``scan_clk`` replaces ``clk`` at the test clock mux, and ``tck`` ke
      - 1
      - 1
      - 1
-     - one pulse of ``scan_clk`` and ``tck`` together for each cell of the longest chain (777 in release 2.2), 10 ns period
+     - one pulse of ``scan_clk`` and ``tck`` together for each cell of the longest chain (777 in release 2.4), 10 ns period
    * - capture
      - 1
      - 0
@@ -227,7 +227,7 @@ In scan test ``scan_clk`` replaces ``clk`` at the test clock mux, and ``tck`` ke
 
 ``scan_en``, ``scan_in``, ``tms`` and ``tdi`` change on the falling edge of the shift clock and are sampled on the rising edge. The simulations hold ``tms`` high and ``tdi`` low. In test mode both resets pass straight through their synchronizers, and the tester holds them inactive in shift and capture. The reset synchronizers' four flops are the only flops outside the chains.
 
-Release 2.2's test description (the chain description of record atpg_05), which its ``scan-shift`` and ``scan-capture`` runs read, gives these chains:
+Release 2.4's test description (the chain description of record atpg_06), which its ``scan-shift`` and ``scan-capture`` runs read, gives these chains:
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ Every scan cell is an SDFHx1, whose only output is inverted, and repair has put 
 
 A cell's held bit is the value that the logic sees as that register, so a tester loads register value v into a cell by applying v, inverted when ``load_inverted`` is true. After a load of L shifts into a chain of L cells, cell k holds the bit applied at shift L - 1 - k, counting both from 0. Shorter chains take the leading bits of the longest chain's load as padding. The lockup latch passes data within the cycle and takes no shift of its own.
 
-In capture the macros do not take part. Each wrapper's observe flops capture the macro's enable, write enable, address and write data pins, and the read data are replaced by the write-data observe flops, so the logic in front of and behind every macro is tested from the chains. The capture run loads four patterns that set up the queue-drain, probe, sweep and BIST paths to the macro pins, checks all 1,124 observe flops against the registers that drive their pins (4,496 observe bits in release 2.2, run full14), with bit 126 of each bank's write data driven by the queued word since release 2.2. From release 2.1 the two drain patterns also load the draining flow-context slot dirty and with no open job, since its queue drains first such a slot, and reads every other cell back for unknowns while the macro models read unknown.
+In capture the macros do not take part. Each wrapper's observe flops capture the macro's enable, write enable, address and write data pins, and the read data are replaced by the write-data observe flops, so the logic in front of and behind every macro is tested from the chains. The capture run loads four patterns that set up the queue-drain, probe, sweep and BIST paths to the macro pins, checks all 1,124 observe flops against the registers that drive their pins (4,496 observe bits in release 2.4, run full16), with bit 126 of each bank's write data driven by the queued word since release 2.2. From release 2.1 the two drain patterns also load the draining flow-context slot dirty and with no open job, since its queue drains first such a slot, and reads every other cell back for unknowns while the macro models read unknown.
 
 The BIST compare reads the read data through the same bypass, so each wrapper's fail flop captures a known value too, and no cell of the chains unloads an unknown.
 
@@ -278,7 +278,7 @@ Scan patterns
 
 The stuck-at patterns assume the slice in the chip, so only the west-edge test ports are tester pins: ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``scan_clk``, ``tck``, ``tms``, ``tdi`` and ``trst_n``. The chip holds ``rst_n`` high in test, and the tester holds ``trst_n`` high. The functional inputs are unknown and the functional outputs are not strobed, since the parser, the core and the buffer manager drive and read them. The macros take no part in capture, and their read data are unknown wherever a fault lets them past the bypass. Every unload bit that one of these unknowns can reach is masked (X in the STIL), and the rest are strobed.
 
-The STIL file holds the signals and their groups, the shift and capture timing (one 10 ns cycle, inputs set at 0 ns, outputs strobed at 4 ns, the clocks pulsed between 5 and 9 ns), the 16 chains in shift order with each cell's inversion, the ``test_setup``, ``load_unload`` and ``capture`` procedures, and the patterns with their loads, the ``tms`` and ``tdi`` values of each capture, and the expected unloads with their masks. In release 2.2 the set has 6,309 patterns (2 chain-integrity, 1,910 random and 4,397 deterministic) and masks 1,066,770 of 78,427,179 unload bits.
+The STIL file holds the signals and their groups, the shift and capture timing (one 10 ns cycle, inputs set at 0 ns, outputs strobed at 4 ns, the clocks pulsed between 5 and 9 ns), the 16 chains in shift order with each cell's inversion, the ``test_setup``, ``load_unload`` and ``capture`` procedures, and the patterns with their loads, the ``tms`` and ``tdi`` values of each capture, and the expected unloads with their masks. In release 2.4 the set has 6,348 patterns (2 chain-integrity, 1,915 random and 4,431 deterministic) and masks 1,075,453 of 78,911,988 unload bits.
 
 A scan cell whose scan-enable pin is stuck at 0 takes its functional data during the shift, which the integrity patterns leave unknown. Over the ATPG patterns the chain state is known, so the tester's shift detects most of these faults, and the serial grade of the patterns in the tester's order credits them (record atpg_02).
 
@@ -316,7 +316,7 @@ A run is started and read through the TAP with the instructions of *tre_slice in
      - pass when the status reads 0000000000000011, done and pass set and every fail bit clear
      -
 
-In the ``bist-tap`` run on release 2.2's routed netlist (run full14), as on releases 2.1, 2.0 and 1.0 (runs full13, full12 and full6), done read 1 at 3,992 core cycles from the start of the simulation, 3,408 core cycles (4.3 us) after the Update-DR that started the run, and the whole sequence takes 249 TCK cycles. The exit criterion of the production test allows 1,000 core cycles more, 4,408 after the start, and a run that has not read done by then fails. A run covers all ten macros, and starting one in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
+In the ``bist-tap`` run on release 2.4's routed netlist (run full16), as on releases 2.2, 2.1, 2.0 and 1.0 (runs full14, full13, full12 and full6), done read 1 at 3,992 core cycles from the start of the simulation, 3,408 core cycles (4.3 us) after the Update-DR that started the run, and the whole sequence takes 249 TCK cycles. The exit criterion of the production test allows 1,000 core cycles more, 4,408 after the start, and a run that has not read done by then fails. A run covers all ten macros, and starting one in service frees every parked segment's handle on the free stream first and leaves every flow closed afterwards.
 
 The BIST step needs these levels at the slice's ports, from the core reset until done reads 1:
 

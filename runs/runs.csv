@@ -74,3 +74,8 @@ rel8,2026-12-23,a962a5e,sign-off --release,0.072,0.000,0.012,,0,9478.7,63642,sig
 ci14,2026-12-23,b7c177c,CI dry run,,,,,,,,.ci/run on a clean clone of the commit that records full14 with an empty HOME: make test passes in 17 min beside rel8 with the lock, design, bench, coverage and mutants of releases 2.1 and 2.2 through the sign-off command; placed netlist equivalent; floorplan check passes
 ci15,2026-12-23,ae3ac75,CI dry run,,,,,,,,.ci/run on a clean clone of release 2.3's documents commit with an empty HOME: make test passes in 11 min with the lock, design, bench, coverage and mutants of releases 2.1 and 2.2 through the sign-off command; placed netlist equivalent; floorplan check passes
 fault_05,2026-12-23,a962a5e,forced-fault cross-check,,,,,,,,release 2.2's set on the build of full14: capture and integrity 239 agree (6 possibly) in 2225 s; serial grade 40 agree (5 possibly) over 634 patterns in the tester's order in 1109 s; FAULT CHECK PASS in both parts; BIST 120 agree on the working build
+xtalk_05,2026-12-23,e95b562,crosstalk ECO,0.072,0.000,0.011,,0,9493.1,63665,crosstalk ECO on release 2.2's routed layout: root of u_egress's gated clock spaced by the tree's rule; routed repair with coupling in func then bist; setup with coupling -279.3/-275.4 to +1.1/+4.3 ps; hold with coupling -7.1 to +2.6 ps; no net flagged; 23 hold buffers; 2581 cells resized; trials of aims -190 to 0 ps recorded; extraction ahead of the clock net's route gave 2710 buffers and was dropped
+full15,2026-12-23,57fe4cc,sign-off,0.072,0.000,0.011,,0,9493.1,63665,make signoff of release 2.4 from a clean checkout before the drivers' BIST grade: DEF identical to the working build's (a9cf8a86); SIGNOFF PASS with 31 checks (lock and record included); own checks pass; crosstalk analysis passes; pattern checks pass; 34 min
+atpg_06,2026-12-23,c7c2c85,production test,,,,,,,,release 2.4's pattern set: 6348 patterns; 49.4 ms; serial grade 1440 over 891 patterns; BIST grade 4256 of 4316; drivers' BIST grade 330 of 340 UM faults; scan test 97.04% (open; 1.3: 97.09%); production test 98.58% (1.3: 98.54%); attempts at the scan test: serial grade over 6091 patterns +16 on 2.2; seed 2 -9 capture +10 serial; aborted targets at 5x limit 97.085% estimate
+full16,2026-12-23,c7c2c85,sign-off,0.072,0.000,0.011,,0,9493.1,63665,make signoff of release 2.4 from a clean checkout with build/ empty: DEF identical to the working build's (a9cf8a86); SIGNOFF PASS with 31 checks (lock and record included); own checks pass (BIST 3992 cycles; IR 1.08%; SLVT 5.3%; hop 52.5 um; models within 1.26 ps; hold margin 9.67 within 12 ps; hold cells 2345 met; equivalence; runs of held writes and mends); crosstalk analysis passes; pattern set byte for byte the working build's; three grade records accepted; spoiled drivers' record refused; replay of 6348 patterns and 18 serially with 0 mismatches; 37 min
+ci16,2026-12-23,c7c2c85,CI dry run,,,,,,,,.ci/run on a clean clone of release 2.4's commit with an empty HOME: make test passes in 12 min beside full16
