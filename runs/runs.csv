@@ -79,3 +79,4 @@ full15,2026-12-23,57fe4cc,sign-off,0.072,0.000,0.011,,0,9493.1,63665,make signof
 atpg_06,2026-12-23,c7c2c85,production test,,,,,,,,release 2.4's pattern set: 6348 patterns; 49.4 ms; serial grade 1440 over 891 patterns; BIST grade 4256 of 4316; drivers' BIST grade 330 of 340 UM faults; scan test 97.04% (open; 1.3: 97.09%); production test 98.58% (1.3: 98.54%); attempts at the scan test: serial grade over 6091 patterns +16 on 2.2; seed 2 -9 capture +10 serial; aborted targets at 5x limit 97.085% estimate
 full16,2026-12-23,c7c2c85,sign-off,0.072,0.000,0.011,,0,9493.1,63665,make signoff of release 2.4 from a clean checkout with build/ empty: DEF identical to the working build's (a9cf8a86); SIGNOFF PASS with 31 checks (lock and record included); own checks pass (BIST 3992 cycles; IR 1.08%; SLVT 5.3%; hop 52.5 um; models within 1.26 ps; hold margin 9.67 within 12 ps; hold cells 2345 met; equivalence; runs of held writes and mends); crosstalk analysis passes; pattern set byte for byte the working build's; three grade records accepted; spoiled drivers' record refused; replay of 6348 patterns and 18 serially with 0 mismatches; 37 min
 ci16,2026-12-23,c7c2c85,CI dry run,,,,,,,,.ci/run on a clean clone of release 2.4's commit with an empty HOME: make test passes in 12 min beside full16
+rel9,2026-12-23,c7c2c85,sign-off --release,0.072,0.000,0.011,,0,9493.1,63665,signoff run signoff/tre_slice_v24.toml --release on the build of full16 beside the locked limits: SIGNOFF PASS with 31 checks passed; 11 min; the scan test coverage stays open in signoff/pending
